@@ -1,0 +1,296 @@
+Barograph-ETG specification
+===========================
+
+Barograph-ETG drives the pin electronics of four tester pins on a channel card. Each pin plays ``SUBCH_PER_PIN`` sub-channels (4 in this build) of timed event records out of its own two 1024x32 SRAMs, merges them into at most one event per cycle, and hands the event code and a 7-bit fine residue to the card's vernier on the 10 ns grid of ``CLK``. The chip is one flat level, ``barograph``, built in IHP SG13G2 with its pad ring: top module ``barograph_chip``, which holds the pads and ``barograph_core``.
+
+What is seen at the ports and registers is in the Barograph-ETG interface document. This page describes how the chip does it and why it is sized as it is.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Per
+     - Job
+   * - ``sram_wrap``
+     - SRAM
+     - the macro ``RM_IHPSG13_1P_1024x32_c2_bm_bist``, the register that drives its inputs, and the read-data register at its outputs
+   * - ``read_arbiter``
+     - SRAM
+     - grants SPI accesses (idle pin) and prefetch reads, and enables the macro only in cycles that read or write
+   * - ``subch_reader``
+     - sub-channel
+     - walks record indices with the loop registers and issues one read per cycle while it has credit
+   * - ``ts_accum``
+     - sub-channel
+     - adds each record's delta to the 40-bit running time, drops none records and same-cycle events, and checks the loop marker
+   * - ``prefetch_fifo``
+     - sub-channel
+     - six entries of event time and code (42 bits), with the head register and its ``due`` and ``late`` bits
+   * - ``merge``
+     - pin
+     - retires every due or late head and issues the earliest due event
+   * - ``out_stage``
+     - pin
+     - registered code and fine residue next to the pads
+   * - ``pin_ctrl``
+     - pin
+     - pin state, cycle counter, clock-gate enables, the pin's registers and sticky flags
+   * - ``pin_slice``
+     - pin
+     - the units above for one pin, with its two ``mbist_collar`` instances
+   * - ``spi_slave``
+     - chip
+     - the SPI frame in the ``SCLK`` domain, with the held request word and the returned read word
+   * - ``spi_bridge``
+     - chip
+     - carries requests to ``CLK`` and read data back, by toggles through ``sync_2ff``
+   * - ``chip_regs``
+     - chip
+     - decodes accesses, holds ``COMMAND``, ``STATUS``, ``FLAGS`` and ``ERROR_ENABLE``, and drives ``ERROR``
+   * - ``start_ctrl``
+     - chip
+     - the frame phase, the ``START`` capture register and the run broadcast
+   * - ``mbist_ctrl``
+     - chip
+     - the March C- sequence, one pin's pair of SRAMs at a time
+   * - ``mbist_collar``
+     - SRAM
+     - registers the broadcast onto the macro's BIST port, expands the pattern bit and compares read data
+   * - ``test_mux``
+     - chip
+     - scan-out onto ``MISO``, ``ERROR``, ``P0_CODE[0]`` and ``P2_CODE[0]`` in scan mode
+   * - ``cg_cell``, ``sync_2ff``, ``reset_sync``, ``clk_mux_cell``
+     - wrappers
+     - clock gate (``sg13g2_slgcp_1``), two-flop synchronizer, reset release register, clock mux
+
+Data flow of a pin
+------------------
+
+Records leave an SRAM's read-data register into the ``ts_accum`` of the sub-channel that asked for them. ``ts_accum`` turns each record into an absolute event time, so the prefetch FIFO holds only events that will play. None records and records dropped in ``ts_accum`` never take a FIFO entry or a merge cycle. The merge sees one head per sub-channel and, in each cycle, retires every head that is due or late and issues at most one of them.
+
+The pipeline of one record, with the cycle in which each step happens:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - 0
+     - ``read_arbiter`` grants the sub-channel's request, which ``subch_reader`` raised from its registered index
+   * - 1
+     - ``sram_wrap``'s input register holds address and enable; the macro samples them at the end of the cycle
+   * - 2
+     - the macro's output settles (7.5 ns at the slow corner) into the read-data register
+   * - 3
+     - ``ts_accum`` adds the delta and tests the cycle against the previous event; its output register loads
+   * - 4
+     - the FIFO writes the event (or the head register takes it directly when the FIFO is empty)
+   * - 5
+     - at the earliest, the head is popped by the merge and its credit returns to the reader
+
+Credits
+~~~~~~~
+
+A reader may issue a read only while it holds a credit, and it starts with one credit per FIFO entry. A credit returns when the merge pops the entry, or when ``ts_accum`` consumes a record that takes no entry (none, dropped or rejected). From a grant to the return of the same credit after a pop is five cycles (grant, input register, macro, read-data register, FIFO write), so a sub-channel that is read every cycle needs five credits in flight. The FIFO has six entries, one more than the loop, so that a lone sub-channel on one SRAM reads every cycle and never starves while its events are due one per cycle. This is the depth that the design review's finding R2 asks for.
+
+Running time and wrap
+~~~~~~~~~~~~~~~~~~~~~
+
+Times are 40 bits: a 33-bit coarse cycle and a 7-bit fine residue, kept modulo 2^40. The pin's cycle counter is 33 bits and wraps. Comparisons between a time and the counter use the wrapped 33-bit difference *d* = coarse - counter: ``due`` is *d* = 0, ``late`` is bit 32 of *d* set (the head is up to 2^32 cycles behind). A reader pauses while *d* for its running time, taken at ``ts_accum``'s output, lies in [2^31, 2^32), which bounds how far ahead a stored event can be and keeps the late test true. Without this rule a stream of over 2^33 cycles (86 s) would see its next events as late and lose them.
+
+Merge loop
+~~~~~~~~~~
+
+The merge is the one loop of a cycle in the pin. It holds no adder and no 40-bit comparator. Each head register carries its time and code and two registered bits:
+
+- ``due``: the head's coarse time equals the counter in this cycle;
+- ``late``: the head's coarse time lies behind the counter.
+
+Both are computed one cycle ahead, from the registered time of the head and of the FIFO entry behind it against the counter plus one, so that the entry that moves up after a pop arrives with correct bits. In each cycle of RUNNING:
+
+#. every head with ``late`` set retires and sets the late flag;
+#. among heads with ``due`` set, the lowest fine residue is issued, ties going to the lower sub-channel, and the others retire with the drop flag;
+#. every retired head pops its FIFO.
+
+The issue register feeds ``out_stage``, whose registers sit by the pads. A cycle with no issue shows code 00 and fine 0.
+
+Same-cycle events in one sub-channel are dropped in ``ts_accum``, which keeps the coarse time of the sub-channel's previous event. Together with the merge this drops exactly the later event of any two in one cycle, and only between events: a none record advances the time and is never compared.
+
+Reader and arbiter
+~~~~~~~~~~~~~~~~~~
+
+``subch_reader`` holds the record index and the jumps left. From index *i* it goes to ``LOOP_START`` if *i* is ``LOOP_END`` and jumps remain, else it ends if *i* is ``STREAM_END``, else to *i* + 1. It issues one read a cycle while it has credit, has not ended and is not paused, without waiting for read data. When ``ts_accum`` finds a marker error it ends the sub-channel: the reads already in flight are discarded as they arrive, and their credits are returned.
+
+``read_arbiter`` serves the sub-channels of one SRAM. Each sub-channel's running time is compared in registered form (the wrapped difference of the two running times, one cycle old), and the earlier one wins, ties going to the lower index. A sub-channel whose records are none records therefore falls behind a sub-channel that is due, and never takes its reads. The macro's ``A_MEN`` is high only in cycles that read or write (an RTL assertion checks it at every macro). An SPI access is granted only while the pin is IDLE, when no prefetch runs, so the two never meet.
+
+Start
+~~~~~
+
+``start_ctrl`` keeps a frame-phase bit that starts after ``RST_N`` is released and toggles every cycle. ``START`` is loaded into the capture register only on the edges of even cycles, the second edge of its two-cycle window, so the capture register sees a value that has been stable for at least 8 ns. This is what makes the two-cycle timing path true, and the testbench asserts that the capture register loads only on those edges. The pipeline from ``START`` to the pads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Event
+   * - 2*k*
+     - the card launches ``START`` 2 to 12 ns later
+   * - 2*k* + 2
+     - capture register loads ``START``
+   * - 2*k* + 3
+     - the run pulse register, broadcast to all pins
+   * - 2*k* + 4
+     - each ARMED pin enters RUNNING and its counter goes from all ones to 0; its heads are due already, because while ARMED the counter holds all ones and ``due`` is computed against the counter plus one, which is 0
+   * - 2*k* + 5
+     - the merge's issue register
+   * - 2*k* + 6
+     - ``out_stage`` drives the pads
+
+The latency is six cycles, within the limit of eight, with no synchronizer or arbitration on the way, so it is the same on every part. ``RST_N`` release is timed as a synchronous input for the same reason: a synchronizer on it could make two parts disagree on the frame phase by a cycle.
+
+Register and SRAM access
+------------------------
+
+An SPI frame is assembled in ``spi_slave`` on ``SCLK``. When a write's last data bit or a read's last address bit arrives, ``spi_slave`` loads the held request word (write flag, 16-bit address, 32-bit data) and flips its request toggle. ``spi_bridge`` synchronizes the toggle into ``CLK`` with ``sync_2ff`` and, on its change, presents the held word to ``chip_regs`` for one cycle. The held word is stable for the whole crossing, because the next frame cannot deliver a request for at least 24 ``SCLK`` cycles. ``chip_regs`` decodes it: chip registers directly, pin registers and SRAM words through the pin's access port. Read data returns as a held word and a toggle, synchronized into ``SCLK`` during the eight dummy clocks of a read, and is loaded into the ``MISO`` shift register at edge 32.
+
+At 25 MHz ``SCLK`` the timeline of a read is: edge 24 issues the request; about three ``CLK`` cycles to synchronize; one to decode; up to five for the SRAM (grant, input register, macro, read-data register, return); one to flip the return toggle. That is about 110 ns, or under three ``SCLK`` cycles, and the return toggle then needs two ``SCLK`` edges to pass its synchronizer, so it is in place by edge 30, two edges before it is needed.
+
+Memory BIST
+-----------
+
+``mbist_ctrl`` runs March C- on one pin's two SRAMs at a time, pins 0 to 3 in turn, so that no more than two macros are active at once (design review finding R11). It broadcasts the BIST enable of the pin under test, the memory, write and read enables, the address, the pattern bit to write and the bit expected on a read. Each ``mbist_collar`` registers these onto its macro's ``A_BIST_*`` pins, writes the pattern bit to all 32 bits, compares the read-data register with the expected bit two cycles after a read, and keeps a sticky fail bit. Before and after each change of ``A_BIST_EN``, every macro enable is held low for one cycle, as the macro's datasheet requires. A BIST start is accepted only with all four pins IDLE, and while it runs ARM and SRAM access are refused, so no stream is overwritten and no SPI word is lost.
+
+Clocks
+------
+
+``CLK`` enters at the middle of the west edge. An ungated trunk runs east along the middle band and taps once into each pin region and once into the central region. The coarse clock gates sit at those taps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Enabled
+   * - one per pin
+     - in ARMING and RUNNING, during an access to the pin, for STOP, and while its SRAMs are under BIST; off in IDLE and ARMED
+   * - one per sub-channel
+     - while the sub-channel reads or holds events in ARMING and RUNNING
+   * - ``chip_regs`` writes
+     - in the cycle of a register write
+   * - BIST
+     - while the BIST runs
+   * - one per edge's forwarded clock
+     - always, once ``RST_N`` is released
+
+Synthesis adds fine gates on register enables below them, so that at least 92% of ``CLK``-domain flops sit behind a gate. Each edge's output registers and its ``FCLK`` gate hang on one branch of the tree, balanced across the two pins of the edge, and registers on port paths stay within 250 ps of their mean arrival.
+
+The forwarded clocks run continuously in functional mode: the card samples the last event of a run on the edge after it, so a forwarded clock that stopped with the pins would lose that event.
+
+The SPI logic is clocked by ``SCLK`` in ``func`` and ``bist`` and by ``CLK`` in ``shift`` and ``capture``, through ``clk_mux_cell`` selected by ``TEST_MODE``. ``MISO`` is launched on the rising edge on which the master samples the previous bit: launched on the falling edge, it would leave 6 ns for the input pad, the clock tree and a 3.4 ns output pad, against 26 ns now.
+
+Resets
+------
+
+``RST_N`` clears every register asynchronously. ``reset_sync`` is one register that releases the core's reset on the ``CLK`` edge after ``RST_N`` rises, and the reset tree has a full cycle from it. The ``SCLK`` domain's held words and toggles are cleared by the same reset and released while ``SCLK`` is idle, since no frame may start within 40 ns of the release. ``CS_N`` high clears the SPI frame state asynchronously, but not while ``TEST_MODE`` is 1, when ``CS_N`` carries scan data (design review finding R4).
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Case analysis
+     - Clocks
+   * - ``func``
+     - ``TEST_MODE`` = 0, ``SCAN_EN`` = 0, BIST off
+     - ``CLK`` 10 ns, ``SCLK`` 40 ns, ``FCLK_S``, ``FCLK_N``
+   * - ``bist``
+     - ``TEST_MODE`` = 0, ``SCAN_EN`` = 0, BIST on
+     - ``CLK`` 10 ns, ``SCLK`` 40 ns
+   * - ``shift``
+     - ``TEST_MODE`` = 1, ``SCAN_EN`` = 1
+     - ``CLK`` 40 ns
+   * - ``capture``
+     - ``TEST_MODE`` = 1, ``SCAN_EN`` = 0
+     - ``CLK`` 10 ns
+
+Uncertainty is 0.3 ns for setup and 0.05 ns for hold on every clock, with 5% on-chip variation. ``CLK`` and ``SCLK`` are related by ``set_max_delay -ignore_clock_latency`` and ``set_false_path -hold``, never by clock groups.
+
+Scan
+----
+
+The design has full scan with four chains of about equal length, entered on ``MOSI``, ``CS_N``, ``SCLK`` and ``START`` and leaving through ``test_mux`` on ``MISO``, ``ERROR``, ``P0_CODE[0]`` and ``P2_CODE[0]``. Flops are swapped for scan flops before the power grid and stitched after global placement, in placement order within each chain's region, with a lockup latch where a chain changes clock edge. No chain ends on a synchronizer's first stage.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path at the slow corner (10 ns, 0.3 ns uncertainty, 5% OCV)
+     - Budget
+   * - SRAM read into the read-data register
+     - 7.5 ns macro plus 5% leaves about 1.5 ns for wire and setup
+   * - merge loop
+     - about 4 ns of logic, no wide arithmetic
+   * - ``ts_accum`` add and same-cycle test
+     - 40-bit add and 33-bit equality, about 6 ns
+   * - FIFO head ``due`` and ``late``
+     - 33-bit equality and difference against the counter plus one, about 4 ns
+   * - event data less ``FCLK`` at the pads
+     - inside 0.55 to 5.2 ns once uncertainty is taken, at every corner
+   * - ``START`` to its capture register
+     - 8 ns, two-cycle path
+   * - ``MOSI`` to its register
+     - 4 ns after the pad, plus the ``SCLK`` insertion delay
+   * - ``MISO`` from ``SCLK`` at its pad
+     - 26 ns
+
+The event output window follows from the card's budget: data must be valid 4.5 ns before the ``FCLK`` edge that samples it and stay 0.5 ns after. Data and ``FCLK`` leave through the same pad type on the same ``CLK`` edge, so the data's delay less ``FCLK``'s must lie between 0.5 + 0.05 = 0.55 ns and 10 - 4.5 - 0.3 = 5.2 ns. At the fast corner the 16 mA pad at 5 pF falls 0.3 ns faster than it rises, so hold repair on the data side is judged on falling data.
+
+Internal interfaces
+-------------------
+
+``pin_slice`` connects to the shared units by the ports below. All are on ``CLK``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Use
+   * - ``clk``, ``rst_n``, ``scan_en``
+     - in
+     - ungated trunk, core reset, clock-gate test enable
+   * - ``acc_valid``, ``acc_write``, ``acc_sram``, ``acc_addr[10:0]``, ``acc_wdata[31:0]``
+     - in
+     - one-cycle access request: an SRAM word (``acc_addr`` = {SRAM, word}) or a pin register (``acc_addr[5:0]`` = offset in the pin's block)
+   * - ``acc_done``, ``acc_refused``, ``acc_rdata[31:0]``
+     - out
+     - one-cycle completion of every request, at most eight cycles later; refused requests set the pin's command flag inside the pin
+   * - ``cmd_arm``, ``cmd_stop``, ``run``
+     - in
+     - one-cycle strobes from ``COMMAND`` and from ``start_ctrl``
+   * - ``flag_clear[3:0]``
+     - in
+     - one-cycle clear strobes for drop, late, image and command
+   * - ``bist_busy``
+     - in
+     - the BIST runs: ARM and accesses are refused
+   * - ``state[1:0]``, ``flags[3:0]``
+     - out
+     - pin state and sticky flags, registered
+   * - ``bist_en``, ``bist_men``, ``bist_wen``, ``bist_ren``, ``bist_addr[9:0]``, ``bist_data``, ``bist_expect``, ``bist_clear``
+     - in
+     - BIST broadcast (``bist_en`` is this pin's)
+   * - ``bist_fail[1:0]``
+     - out
+     - sticky fail bit of each SRAM
+   * - ``code[1:0]``, ``fine[6:0]``
+     - out
+     - the pin's event outputs from ``out_stage``
+
+Instance names that the flow finds by query: ``u_core``; in the core ``g_pin[p].u_pin``, ``u_spi_slave``, ``u_spi_bridge``, ``u_chip_regs``, ``u_start_ctrl``, ``u_mbist_ctrl``, ``u_test_mux``, ``u_reset_sync``, ``u_spi_clk_mux``, ``u_regs_gate``, ``u_bist_gate``, ``u_fclk_s_gate``, ``u_fclk_n_gate``; in a pin ``g_sram[m].u_sram`` with the macro ``u_macro``, ``g_subch[s].u_subch_gate``, ``u_pin_gate`` and ``u_out``. Every ``cg_cell`` holds its kit gate as ``u_gate``.
