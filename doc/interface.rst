@@ -62,7 +62,7 @@ Ports
      - ``CLK`` forwarded
      - sampling clock for pins 0 and 1 (south) and pins 2 and 3 (north)
 
-``FCLK_S`` and ``FCLK_N`` run continuously from the first ``CLK`` edge after ``RST_N`` is released, whatever the pin states. They are held low only while ``RST_N`` is low. The card samples a pin's event outputs on the rising edge of its edge's ``FCLK``. The data of cycle *n* is launched by ``CLK`` edge *n* together with ``FCLK`` edge *n*, and the card takes it on ``FCLK`` edge *n* + 1.
+``FCLK_S`` and ``FCLK_N`` run continuously from ``CLK`` edge 1, the second rising edge after ``RST_N`` is released (cycles are numbered under Starting), whatever the pin states. They are held low only while ``RST_N`` is low. The card samples a pin's event outputs on the rising edge of its edge's ``FCLK``. The data of cycle *n* is launched by ``CLK`` edge *n* together with ``FCLK`` edge *n*, and the card takes it on ``FCLK`` edge *n* + 1.
 
 While ``RST_N`` is low, SPI frames and ``START`` are ignored and every output is 0.
 
@@ -141,6 +141,8 @@ Throughput
 
 Each SRAM reads one record per cycle. A pin sustains one event per cycle from any mix of its sub-channels, as long as the records that one SRAM must read, events and none records together, do not exceed one per cycle. Between sub-channels of one SRAM, the one whose running time is earliest is read first, ties going to the lower sub-channel, so records that are not needed yet never hold back a stream that is due.
 
+A sub-channel reads at most six events ahead of the one playing, and a none record or a dropped event takes a read cycle like any other record. A stretch of a stream that holds more records than cycles can therefore run late even when the stream as a whole needs less than one record per cycle. For example, five events one cycle apart with three none records among them need eight reads in five cycles, and play only if the reads ran ahead during the quieter cycles before them.
+
 SPI
 ---
 
@@ -168,7 +170,7 @@ The SPI slave works in mode 0: ``SCLK`` idles low, ``MOSI`` is sampled on the ri
      - ignored
      - data bits 7 to 0 on ``MISO``
 
-A write takes effect once edge 56 has sampled the last data bit. A frame that ends earlier writes nothing. A read is issued to the core at edge 24. The chip launches data bit 31 on ``MISO`` just after edge 32, so the master samples it on edge 33, and bit 0 on edge 64. ``MISO`` is 0 outside the data bits. Other opcodes are ignored. At 25 MHz the read data is ready 4 ``SCLK`` cycles before it is needed. Each frame carries one access, and further edges in the frame do nothing.
+A write takes effect once edge 56 has sampled the last data bit. A frame that ends earlier writes nothing. A read is issued to the core at edge 24. The chip launches data bit 31 on ``MISO`` just after edge 32, so the master samples it on edge 33, and bit 0 on edge 64. ``MISO`` is 0 outside the data bits. Other opcodes are ignored. At 25 MHz the read data is ready at least two ``SCLK`` cycles before it is needed. Each frame carries one access, and further edges in the frame do nothing.
 
 A frame that ends early can neither create nor cancel an access: a write exists only after edge 56 and a read only after edge 24, and once issued either one completes.
 
@@ -329,6 +331,8 @@ Requests that meet
      - STOP wins and the pin is IDLE
    * - ARM and STOP of one pin in one ``COMMAND`` write
      - STOP wins and no flag is set
+   * - ARM and BIST start in one ``COMMAND`` write
+     - the ARM acts, and the BIST start is refused with the chip command flag
    * - BIST start with a pin not IDLE
      - refused, chip command flag
    * - ARM during the BIST
@@ -341,7 +345,7 @@ Requests that meet
 Memory BIST
 -----------
 
-A BIST start runs March C- on every SRAM, pin 0's pair first and pin 3's last, with both SRAMs of a pin tested together. March C- writes all zeros, then reads zeros and writes ones upwards, reads ones and writes zeros upwards, reads zeros and writes ones downwards, reads ones and writes zeros downwards, and reads zeros. Each pair takes about 10,300 cycles and the whole test about 41,200 cycles (412 us). ``STATUS`` shows busy while it runs, then done, with a fail bit for each SRAM that returned a wrong word. A new start clears done and the fail bits. After the test every SRAM word is 0.
+A BIST start runs March C- on every SRAM, pin 0's pair first and pin 3's last, with both SRAMs of a pin tested together. March C- writes all zeros, then reads zeros and writes ones upwards, reads ones and writes zeros upwards, reads zeros and writes ones downwards, reads ones and writes zeros downwards, and reads zeros. Each pair takes 10,243 cycles, and ``STATUS`` shows busy for 40,973 cycles in all (about 410 us). ``STATUS`` shows busy while it runs, then done, with a fail bit for each SRAM that returned a wrong word. A new start clears done and the fail bits. After the test every SRAM word is 0.
 
 Resets
 ------
@@ -362,7 +366,7 @@ Resets
      - every access already issued, every register, pin and flag
      - 40 ns
 
-``RST_N`` asserts asynchronously, so its effect does not need ``CLK`` to run, and its release must meet the timing in the port table. An SPI frame may begin 40 ns after ``RST_N`` is released. A ``CS_N`` high pulse inside a frame aborts that frame only. While ``TEST_MODE`` is 1, ``CS_N`` carries scan data and does not reset the frame.
+``RST_N`` asserts asynchronously, so its effect does not need ``CLK`` to run, and its release must meet the timing in the port table. An SPI frame may begin 40 ns after ``RST_N`` is released. A frame during which ``RST_N`` is low is lost, and the master must end it with ``CS_N`` high before it gives more ``SCLK`` edges, because edges after the release would be counted as a new frame. A ``CS_N`` high pulse inside a frame aborts that frame only. While ``TEST_MODE`` is 1, ``CS_N`` carries scan data and does not reset the frame.
 
 Test modes
 ----------

@@ -28,7 +28,7 @@ Units
      - adds each record's delta to the 40-bit running time, drops none records and same-cycle events, and checks the loop marker
    * - ``prefetch_fifo``
      - sub-channel
-     - six entries of event time and code (42 bits), with the head register and its ``due`` and ``late`` bits
+     - six entries of event time and code (42 bits), the head register with its ``due`` and ``late`` bits among them
    * - ``merge``
      - pin
      - retires every due or late head and issues the earliest due event
@@ -94,12 +94,14 @@ The pipeline of one record, with the cycle in which each step happens:
 Credits
 ~~~~~~~
 
-A reader may issue a read only while it holds a credit, and it starts with one credit per FIFO entry. A credit returns when the merge pops the entry, or when ``ts_accum`` consumes a record that takes no entry (none, dropped or rejected). From a grant to the return of the same credit after a pop is five cycles (grant, input register, macro, read-data register, FIFO write), so a sub-channel that is read every cycle needs five credits in flight. The FIFO has six entries, one more than the loop, so that a lone sub-channel on one SRAM reads every cycle and never starves while its events are due one per cycle. This is the depth that the design review's finding R2 asks for.
+A reader may issue a read only while it holds a credit, and it starts with one credit per FIFO entry. A credit returns when the merge pops the entry, or when ``ts_accum`` consumes a record that takes no entry (none, dropped or rejected). From a grant to the earliest pop of the same record is five cycles (grant, input register, macro, read-data register and ``ts_accum``, FIFO write), and the pop's credit can be granted again in the cycle after it, so a sub-channel that is read every cycle needs five credits in flight and one in hand. A credit that ``ts_accum`` consumes returns at the end of cycle 3. The FIFO has six entries, one more than the loop, so that a lone sub-channel on one SRAM reads every cycle and never starves while its events are due one per cycle. This is the depth that the design review's finding R2 asks for.
 
 Running time and wrap
 ~~~~~~~~~~~~~~~~~~~~~
 
 Times are 40 bits: a 33-bit coarse cycle and a 7-bit fine residue, kept modulo 2^40. The pin's cycle counter is 33 bits and wraps. Comparisons between a time and the counter use the wrapped 33-bit difference *d* = coarse - counter: ``due`` is *d* = 0, ``late`` is bit 32 of *d* set (the head is up to 2^32 cycles behind). A reader pauses while *d* for its running time, taken at ``ts_accum``'s output, lies in [2^31, 2^32), which bounds how far ahead a stored event can be and keeps the late test true. Without this rule a stream of over 2^33 cycles (86 s) would see its next events as late and lose them.
+
+``pin_ctrl`` holds the counter plus one in a register rather than the counter itself, because every ``due`` and ``late`` bit is compared against it. It is 0 while the counter would hold all ones. The pause test takes *d* from the same register, with both limits one lower, and is registered, so a reader stops one cycle after the lead is reached.
 
 Merge loop
 ~~~~~~~~~~
@@ -117,7 +119,7 @@ Both are computed one cycle ahead, from the registered time of the head and of t
 
 The issue register feeds ``out_stage``, whose registers sit by the pads. A cycle with no issue shows code 00 and fine 0.
 
-Same-cycle events in one sub-channel are dropped in ``ts_accum``, which keeps the coarse time of the sub-channel's previous event. Together with the merge this drops exactly the later event of any two in one cycle, and only between events: a none record advances the time and is never compared.
+Same-cycle events in one sub-channel are dropped in ``ts_accum``. Rather than the coarse time of the sub-channel's previous event, it keeps the fine steps left in that event's cycle (128 less its fine residue, less every delta since), and an event whose delta is below that count falls in the same cycle. The test is then an 8-bit compare beside the 40-bit adder instead of a 33-bit equality behind it. Together with the merge this drops exactly the later event of any two in one cycle, and only between events: a none record advances the time and is never compared.
 
 Reader and arbiter
 ~~~~~~~~~~~~~~~~~~
@@ -129,7 +131,7 @@ Reader and arbiter
 Start
 ~~~~~
 
-``start_ctrl`` keeps a frame-phase bit that starts after ``RST_N`` is released and toggles every cycle. ``START`` is loaded into the capture register only on the edges of even cycles, the second edge of its two-cycle window, so the capture register sees a value that has been stable for at least 8 ns. This is what makes the two-cycle timing path true, and the testbench asserts that the capture register loads only on those edges. The pipeline from ``START`` to the pads:
+``start_ctrl`` keeps a frame-phase bit that starts after ``RST_N`` is released and toggles every cycle. ``START`` is loaded into the capture register only on the edges of even cycles, the second edge of its two-cycle window, so the capture register sees a value that has been stable for at least 8 ns. This is what makes the two-cycle timing path true, and an assertion in ``start_ctrl`` checks that the capture register loads only on those edges. The pipeline from ``START`` to the pads:
 
 .. list-table::
    :header-rows: 1
@@ -154,14 +156,34 @@ The latency is six cycles, within the limit of eight, with no synchronizer or ar
 Register and SRAM access
 ------------------------
 
-An SPI frame is assembled in ``spi_slave`` on ``SCLK``. When a write's last data bit or a read's last address bit arrives, ``spi_slave`` loads the held request word (write flag, 16-bit address, 32-bit data) and flips its request toggle. ``spi_bridge`` synchronizes the toggle into ``CLK`` with ``sync_2ff`` and, on its change, presents the held word to ``chip_regs`` for one cycle. The held word is stable for the whole crossing, because the next frame cannot deliver a request for at least 24 ``SCLK`` cycles. ``chip_regs`` decodes it: chip registers directly, pin registers and SRAM words through the pin's access port. Read data returns as a held word and a toggle, synchronized into ``SCLK`` during the eight dummy clocks of a read, and is loaded into the ``MISO`` shift register at edge 32.
+An SPI frame is assembled in ``spi_slave`` on ``SCLK``. ``spi_slave`` loads the held request word (write flag, 16-bit address, 32-bit data) in two steps: the write flag and address at edge 24 of a read or write, the data at edge 56 of a write. It flips its request toggle at edge 24 of a read and at edge 56 of a write. ``spi_bridge`` synchronizes the toggle into ``CLK`` with ``sync_2ff`` and, on its change, marks one cycle (``bus_valid``) in which ``chip_regs`` takes the held word into its access registers, through the ``chip_regs`` clock gate. The held word is stable for the whole crossing, because the next frame cannot change it for at least 24 ``SCLK`` cycles. ``chip_regs`` decodes it: chip registers directly, pin registers and SRAM words through the pin's access port. Read data returns as a held word and a toggle, synchronized into ``SCLK`` during the eight dummy clocks of a read, and is loaded into the ``MISO`` shift register at edge 32.
 
-At 25 MHz ``SCLK`` the timeline of a read is: edge 24 issues the request; about three ``CLK`` cycles to synchronize; one to decode; up to five for the SRAM (grant, input register, macro, read-data register, return); one to flip the return toggle. That is about 110 ns, or under three ``SCLK`` cycles, and the return toggle then needs two ``SCLK`` edges to pass its synchronizer, so it is in place by edge 30, two edges before it is needed.
+At 25 MHz ``SCLK`` we count the worst read, an SRAM word, in ``CLK`` edges after edge 24 flips the request toggle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``CLK`` edges
+     - Step
+   * - 1 to 3
+     - ``sync_2ff`` passes the toggle (the third edge only when the first stage goes metastable)
+   * - 4
+     - ``chip_regs`` takes the held word
+   * - 5
+     - ``acc_valid`` to the pin
+   * - 6 to 13
+     - the pin completes, at most eight cycles later
+   * - 14
+     - ``chip_regs`` loads its read word and raises ``bus_done``
+   * - 15
+     - ``spi_bridge`` flips the return toggle
+
+That is at most 150 ns, before edge 28 at 160 ns. The return toggle needs two ``SCLK`` edges to pass its synchronizer (28 and 29), so it is visible from edge 30, and edge 32 loads the read word. The toggle would still be in time if it reached the synchronizer just before edge 30 (240 ns), which leaves about 90 ns of margin. For a chip register the return toggle flips at edge 6, and the read is visible from edge 28.
 
 Memory BIST
 -----------
 
-``mbist_ctrl`` runs March C- on one pin's two SRAMs at a time, pins 0 to 3 in turn, so that no more than two macros are active at once (design review finding R11). It broadcasts the BIST enable of the pin under test, the memory, write and read enables, the address, the pattern bit to write and the bit expected on a read. Each ``mbist_collar`` registers these onto its macro's ``A_BIST_*`` pins, writes the pattern bit to all 32 bits, compares the read-data register with the expected bit two cycles after a read, and keeps a sticky fail bit. Before and after each change of ``A_BIST_EN``, every macro enable is held low for one cycle, as the macro's datasheet requires. A BIST start is accepted only with all four pins IDLE, and while it runs ARM and SRAM access are refused, so no stream is overwritten and no SPI word is lost.
+``mbist_ctrl`` runs March C- on one pin's two SRAMs at a time, pins 0 to 3 in turn, so that no more than two macros are active at once (design review finding R11). It broadcasts the BIST enable of the pin under test, the memory, write and read enables, the address, the pattern bit to write and the bit expected on a read. Each ``mbist_collar`` registers these onto its macro's ``A_BIST_*`` pins, writes the pattern bit to all 32 bits, carries the expected bit along with each read, compares the read-data register with it three cycles after the read is broadcast, and keeps a sticky fail bit. The fail bit holds a read's result four cycles after its broadcast. Every macro enable is held low in the cycle before a change of ``A_BIST_EN``, in the cycle of the change and in the cycle after it, as the macro's datasheet requires, and two assertions in ``mbist_ctrl`` check the broadcast for it. Each pin takes 10,243 cycles: one to switch ``bist_en``, one to settle, 10,240 March C- operations and one to drain. One more cycle releases the last ``bist_en``. A BIST start is accepted only with all four pins IDLE, and while it runs ARM and SRAM access are refused, so no stream is overwritten and no SPI word is lost.
 
 Clocks
 ------
@@ -174,15 +196,15 @@ Clocks
    * - Gate
      - Enabled
    * - one per pin
-     - in ARMING and RUNNING, during an access to the pin, for STOP, and while its SRAMs are under BIST; off in IDLE and ARMED
+     - in ARMING and RUNNING, in the cycle of an ARM, a STOP, a flag clear or the run pulse, during an access to the pin, and while its SRAMs are under BIST or its collars drain; otherwise off in IDLE and ARMED
    * - one per sub-channel
-     - while the sub-channel reads or holds events in ARMING and RUNNING
+     - in the cycle of an accepted ARM or STOP, and in ARMING and RUNNING until the sub-channel has ended
    * - ``chip_regs`` writes
-     - in the cycle of a register write
+     - in the cycle that takes an access word from SPI
    * - BIST
      - while the BIST runs
    * - one per edge's forwarded clock
-     - always, once ``RST_N`` is released
+     - always from cycle 1, by the core reset
 
 Synthesis adds fine gates on register enables below them, so that at least 92% of ``CLK``-domain flops sit behind a gate. Each edge's output registers and its ``FCLK`` gate hang on one branch of the tree, balanced across the two pins of the edge, and registers on port paths stay within 250 ps of their mean arrival.
 
@@ -222,7 +244,7 @@ Uncertainty is 0.3 ns for setup and 0.05 ns for hold on every clock, with 5% on-
 Scan
 ----
 
-The design has full scan with four chains of about equal length, entered on ``MOSI``, ``CS_N``, ``SCLK`` and ``START`` and leaving through ``test_mux`` on ``MISO``, ``ERROR``, ``P0_CODE[0]`` and ``P2_CODE[0]``. Flops are swapped for scan flops before the power grid and stitched after global placement, in placement order within each chain's region, with a lockup latch where a chain changes clock edge. No chain ends on a synchronizer's first stage.
+The design has full scan with four chains of about equal length, entered on ``MOSI``, ``CS_N``, ``SCLK`` and ``START`` and leaving through ``test_mux`` on ``MISO``, ``ERROR``, ``P0_CODE[0]`` and ``P2_CODE[0]``. Flops are swapped for scan flops before the power grid and stitched after global placement, in placement order within each chain's region, with a lockup latch where a chain changes clock edge. No chain ends on a synchronizer's first stage. The register in ``reset_sync`` stays out of the chains, because its output clears every flop and shifting through it would clear the chains. Each chain's last flop drives the net of a tie cell in ``test_mux``: ``g_out[i].u_tie`` feeds the mux ``g_out[i].u_mux``, with *i* = 0 to 3 for ``MISO``, ``ERROR``, ``P0_CODE[0]`` and ``P2_CODE[0]``, and the flow moves the tie's load onto the chain tail and removes the tie.
 
 Budgets
 -------
@@ -237,9 +259,9 @@ Budgets
    * - merge loop
      - about 4 ns of logic, no wide arithmetic
    * - ``ts_accum`` add and same-cycle test
-     - 40-bit add and 33-bit equality, about 6 ns
+     - 40-bit add, with the 8-bit same-cycle compare beside it, about 6 ns
    * - FIFO head ``due`` and ``late``
-     - 33-bit equality and difference against the counter plus one, about 4 ns
+     - 33-bit equality and difference against the registered counter plus one, about 4 ns
    * - event data less ``FCLK`` at the pads
      - inside 0.55 to 5.2 ns once uncertainty is taken, at every corner
    * - ``START`` to its capture register

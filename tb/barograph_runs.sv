@@ -1,0 +1,768 @@
+// Runs of the chip testbench, one for each +test= name
+
+`timescale 1ns/1ps
+
+package barograph_runs_pkg;
+
+  import pin_model_pkg::*;
+  import barograph_tb_pkg::*;
+
+  class runs extends card;
+
+    // workload: every pin at one event per cycle, pin 3 from a single sub-channel
+    static task workload();
+      int length;
+      real start_ns;
+      real end_ns;
+      int rate;
+
+      length = 2200;
+      periodic_stream(0, 0, $urandom_range(0, 127), 2, length);
+      periodic_stream(0, 1, 128 + $urandom_range(0, 127), 2, length);
+      for (int s = 0; s < 4; s++)
+        periodic_stream(1, s, 128 * s + $urandom_range(0, 127), 4, length);
+      periodic_stream(2, 0, $urandom_range(0, 127), 2, length);
+      periodic_stream(2, 1, 128 + $urandom_range(0, 127), 4, length);
+      periodic_stream(2, 3, 384 + $urandom_range(0, 127), 4, length);
+      periodic_stream(3, 0, $urandom_range(0, 127), 1, length);
+      set_enable(0, 4'b0011);
+      set_enable(1, 4'b1111);
+      set_enable(2, 4'b1011);
+      set_enable(3, 4'b0001);
+
+      arm(4'b1111);
+      start_pins(4'b1111);
+      measure_window(start_edge[0] + START_LATENCY + 50, 2000, start_ns, end_ns);
+      rate = int'(window_events * 1000.0 / (2000 * period_ns));
+      figure("mevents_per_s", rate);
+      figure("window_start_ns", longint'(start_ns));
+      figure("window_end_ns", longint'(end_ns));
+      if (window_events != 4 * 2000)
+        fail($sformatf("%0d events in the window of 2000 cycles, expected 8000", window_events));
+
+      finish_pins(4'b1111, 1500);
+      expect_flags('0, "workload");
+    endtask
+
+    // idle: every pin ARMED and none running
+    static task idle();
+      real start_ns;
+      real end_ns;
+      bit [31:0] status;
+
+      for (int p = 0; p < 4; p++) begin
+        periodic_stream(p, 0, $urandom_range(0, 127), 3, 60);
+        set_enable(p, 4'b0001);
+      end
+      arm(4'b1111);
+
+      wait_cycles(20);
+      measure_window(cycle + 1, 2000, start_ns, end_ns);
+      figure("window_start_ns", longint'(start_ns));
+      figure("window_end_ns", longint'(end_ns));
+      read_status(status);
+      if (status !== 32'h0000_00AA)
+        fail($sformatf("STATUS 0x%08h after the idle window, expected every pin ARMED", status));
+
+      start_pins(4'b1111);
+      finish_pins(4'b1111, 600);
+      expect_flags('0, "idle");
+    endtask
+
+    // one_pin: pin 0 at one event per cycle from both SRAMs, the others IDLE
+    static task one_pin();
+      real start_ns;
+      real end_ns;
+      bit [31:0] status;
+
+      periodic_stream(0, 0, $urandom_range(0, 127), 2, 2200);
+      periodic_stream(0, 1, 128 + $urandom_range(0, 127), 2, 2200);
+      set_enable(0, 4'b0011);
+      arm(4'b0001);
+      start_pins(4'b0001);
+      measure_window(start_edge[0] + START_LATENCY + 50, 2000, start_ns, end_ns);
+      figure("window_start_ns", longint'(start_ns));
+      figure("window_end_ns", longint'(end_ns));
+      if (window_events != 2000)
+        fail($sformatf("%0d events in the window of 2000 cycles, expected 2000", window_events));
+
+      finish_pins(4'b0001, 1500);
+      read_status(status);
+      if (status !== 32'd0)
+        fail($sformatf("STATUS 0x%08h after the run, expected every pin IDLE", status));
+      expect_flags('0, "one_pin");
+    endtask
+
+    // spi: register map, refused accesses, flags and ERROR
+    static task spi();
+      bit [15:0] unmapped [$];
+      bit [15:0] fields [$];
+      bit [31:0] widths [5];
+      bit [31:0] values [5];
+      bit [31:0] status;
+      bit [31:0] loop_count_value;
+      bit [31:0] record_value;
+
+      // Reset values
+      expect_read(ID_ADDR, ID_VALUE, "ID");
+      expect_read(COMMAND_ADDR, 32'd0, "COMMAND");
+      expect_reset_state("power-on");
+      for (int p = 0; p < 4; p++) begin
+        expect_read(pin_config_addr(p), 32'd0, "PIN_CONFIG reset");
+        for (int field = 0; field < 4; field++)
+          expect_read(loop_addr(p, p, field), 32'd0, "loop register reset");
+      end
+
+      // Implemented bits: all ones written, each register's width read back, then
+      // a value of its own in each
+      fields = '{pin_config_addr(1), loop_addr(1, 2, 0), loop_addr(1, 2, 1), loop_addr(1, 2, 2), loop_addr(1, 2, 3)};
+      widths = '{32'h0000_000F, 32'h0000_01FF, 32'h0000_01FF, 32'h0000_FFFF, 32'h0000_01FF};
+      values = '{32'h0000_0005, 32'h0000_00AA, 32'h0000_0155, 32'h0000_5A5A, 32'h0000_00F0};
+      foreach (fields[i])
+        spi_write(fields[i], '1);
+      spi_write(ERROR_ENABLE_ADDR, '1);
+      foreach (fields[i])
+        expect_read(fields[i], widths[i], "implemented bits");
+      expect_read(ERROR_ENABLE_ADDR, ERROR_ENABLE_RESET, "ERROR_ENABLE bits");
+      foreach (fields[i])
+        spi_write(fields[i], values[i]);
+      foreach (fields[i]) begin
+        expect_read(fields[i], values[i], "register value");
+        known[fields[i]] = values[i];
+      end
+
+      // One word at the same index in every SRAM, and the ends of two of them
+      for (int p = 0; p < 4; p++)
+        for (int m = 0; m < 2; m++)
+          put_word(p, m, 16'h155, {8'h5A, 4'(p), 4'(m), 16'hC3A5 ^ 16'(p * 16'h1111 + m)});
+      put_word(0, 0, 0, 32'h0BAD_F00D);
+      put_word(3, 1, 1023, 32'h7E57_0001);
+      for (int p = 0; p < 4; p++)
+        for (int m = 0; m < 2; m++)
+          expect_read(sram_addr(p, m, 16'h155), models[p].sram[m][16'h155], "SRAM word");
+      expect_read(sram_addr(0, 0, 0), 32'h0BAD_F00D, "SRAM word 0");
+      expect_read(sram_addr(3, 1, 1023), 32'h7E57_0001, "SRAM word 1023");
+
+      // Other opcodes are ignored, and further edges in a frame do nothing
+      spi_frame(8'h0A, ERROR_ENABLE_ADDR, 32'h0000_0001, status);
+      spi_frame(8'h83, ERROR_ENABLE_ADDR, 32'h0000_0001, status);
+      expect_read(ERROR_ENABLE_ADDR, ERROR_ENABLE_RESET, "other opcodes");
+      spi_frame(8'h02, ERROR_ENABLE_ADDR, 32'h0000_00A5, status, 128, -1.0, {8'h02, ERROR_ENABLE_ADDR, 32'h0000_005A, 8'h00});
+      expect_read(ERROR_ENABLE_ADDR, 32'h0000_00A5, "write frame of 128 edges");
+      spi_frame(8'h03, ID_ADDR, 32'd0, status, 96, -1.0, {8'h02, ERROR_ENABLE_ADDR, 32'h0000_005A, 8'h00});
+      if (status !== ID_VALUE)
+        fail($sformatf("read frame of 96 edges returned 0x%08h", status));
+      set_error_enable(ERROR_ENABLE_RESET);
+      expect_read(ERROR_ENABLE_ADDR, ERROR_ENABLE_RESET, "ERROR_ENABLE restored");
+
+      // Unmapped addresses read 0 and change nothing
+      unmapped = '{16'h0005, 16'h00FF, 16'h0101, 16'h0120, 16'h013F, 16'h0200, 16'h4000, 16'h7FFF, 16'hA000, 16'hFFFF};
+      foreach (unmapped[i])
+        spi_write(unmapped[i], '1);
+      foreach (unmapped[i])
+        expect_read(unmapped[i], 32'd0, "unmapped address");
+      expect_reset_state("after unmapped writes");
+      expect_read(pin_config_addr(0), 32'd0, "PIN_CONFIG after unmapped writes");
+      expect_read(loop_addr(0, 3, 3), 32'd0, "STREAM_END after unmapped writes");
+      expect_read(sram_addr(0, 0, 0), 32'h0BAD_F00D, "SRAM word 0 after unmapped writes");
+      expect_read(sram_addr(3, 1, 1023), 32'h7E57_0001, "SRAM word 1023 after unmapped writes");
+
+      // ARM and STOP in one write: STOP wins without a flag
+      spi_write(COMMAND_ADDR, 32'h0000_0011);
+      wait_cycles(30);
+      expect_read(STATUS_ADDR, 32'd0, "ARM with STOP");
+      expect_flags('0, "ARM with STOP");
+
+      // A pin with no sub-channel arms
+      arm(4'b0100);
+
+      // Refused ARM, register and SRAM accesses, and BIST start
+      spi_write(COMMAND_ADDR, 32'h0000_0004);
+      expect_flags(17'(1) << 11, "ARM of an ARMED pin");
+      clear_flags(32'(1) << 11);
+      expect_flags('0, "flag cleared");
+      spi_write(pin_config_addr(2), 32'h0000_0001);
+      expect_flags(17'(1) << 11, "PIN_CONFIG write to an ARMED pin");
+      clear_flags(32'(1) << 11);
+      expect_read(sram_addr(2, 0, 16'h155), 32'd0, "SRAM read of an ARMED pin");
+      expect_flags(17'(1) << 11, "SRAM read of an ARMED pin");
+      clear_flags(32'(1) << 11);
+      spi_write(COMMAND_ADDR, 32'h0000_0100);
+      read_status(status);
+      if (status !== 32'h0000_0020)
+        fail($sformatf("STATUS 0x%08h after a refused BIST start, expected pin 2 ARMED only", status));
+      expect_flags(17'(1) << CHIP_COMMAND, "BIST start with a pin ARMED");
+
+      // ERROR follows the enabled flags
+      spi_write(COMMAND_ADDR, 32'h0000_0004);
+      expect_flags((17'(1) << 11) | (17'(1) << CHIP_COMMAND), "two command flags");
+      set_error_enable(32'd0);
+      expect_error(1'b0, "ERROR_ENABLE 0");
+      set_error_enable(32'(1) << 11);
+      expect_error(1'b1, "pin 2 command enabled");
+      set_error_enable(32'(1) << CHIP_COMMAND);
+      expect_error(1'b1, "chip command enabled");
+      set_error_enable(ERROR_ENABLE_RESET & ~((32'(1) << 11) | (32'(1) << CHIP_COMMAND)));
+      expect_error(1'b0, "other flags enabled");
+      set_error_enable(ERROR_ENABLE_RESET);
+      expect_error(1'b1, "every flag enabled");
+
+      // Write 1 to clear
+      clear_flags(32'd0);
+      expect_flags((17'(1) << 11) | (17'(1) << CHIP_COMMAND), "write of 0 to FLAGS");
+      clear_flags(32'(1) << CHIP_COMMAND);
+      expect_flags(17'(1) << 11, "chip command cleared");
+      clear_flags('1);
+      expect_flags('0, "every flag cleared");
+
+      // START of a pin with no sub-channel ends its run at once
+      start_pins(4'b0100);
+      wait_states(4'b0100, IDLE, 200, "run with no sub-channel");
+
+      // Pin 0 drops an event in every cycle while pin 1 runs a long stream
+      steady_stream(0, 0, 10, 1, 2400, 2'b10);
+      steady_stream(0, 1, 20, 1, 2400, 2'b01);
+      set_enable(0, 4'b0011);
+      periodic_stream(1, 0, $urandom_range(0, 127), 3, 2700);
+      periodic_stream(1, 1, 128 + $urandom_range(0, 127), 3, 2700);
+      set_enable(1, 4'b0011);
+      set_error_enable(32'(1) << DROP);
+      arm(4'b0011);
+      start_pins(4'b0011);
+      wait_until_cycle(int'(start_edge[0]) + 20);
+      expect_error(1'b1, "drops in every cycle");
+
+      // A clear that meets a set leaves the flag set, so ERROR never falls
+      error_must_hold = 1'b1;
+      clear_flags(32'(1) << DROP);
+
+      // Refused accesses to a running pin leave its stream as it was
+      loop_count_value = known[loop_addr(1, 0, 2)];
+      record_value = models[1].sram[0][2];
+      spi_write(loop_addr(1, 0, 2), 32'd0);
+      spi_write(sram_addr(1, 0, 2), ~record_value);
+      expect_read(sram_addr(1, 0, 2), 32'd0, "SRAM read of a running pin");
+      expect_read(loop_addr(1, 0, 2), 32'd0, "LOOP_COUNT read of a running pin");
+      spi_write(COMMAND_ADDR, 32'h0000_0002);
+      if (cycle > start_edge[0] + 2300)
+        fail("bench: refused accesses outlasted the drop stream");
+      wait_until_cycle(int'(start_edge[0]) + 2300);
+      error_must_hold = 1'b0;
+
+      finish_pins(4'b0011, 1500);
+      expect_flags((17'(1) << DROP) | (17'(1) << 7), "drops and refused accesses");
+      clear_flags(32'(1) << DROP);
+      expect_error(1'b0, "drop flag cleared");
+      expect_read(loop_addr(1, 0, 2), loop_count_value, "LOOP_COUNT after a refused write");
+      expect_read(sram_addr(1, 0, 2), record_value, "SRAM word after a refused write");
+      set_error_enable(ERROR_ENABLE_RESET);
+      clear_flags('1);
+      expect_flags('0, "spi end");
+    endtask
+
+    // loops: loop walks, index wrap and image errors
+    static task loops();
+      // Pin 0: the loop of design review R3, and the same loop a cycle later in region 1 of
+      // the other SRAM, since two such loops would need 1.5 reads per cycle from one
+      put_record(0, 0, 0, 1'b0, 2'b10, 32);
+      put_record(0, 0, 1, 1'b0, 2'b01, 288);
+      put_record(0, 0, 2, 1'b1, 2'b00, 192);
+      set_loops(0, 0, 0, 2, 9, 2);
+      put_record(0, 3, 0, 1'b0, 2'b00, 128);
+      put_record(0, 3, 1, 1'b0, 2'b10, 32);
+      put_record(0, 3, 2, 1'b0, 2'b01, 288);
+      put_record(0, 3, 3, 1'b1, 2'b00, 192);
+      set_loops(0, 3, 1, 3, 9, 3);
+      set_enable(0, 4'b1001);
+
+      // Pin 1: a loop across the end of region 1, and LOOP_END on STREAM_END
+      put_record(1, 2, 0, 1'b0, 2'b01, 130);
+      put_record(1, 2, 1, 1'b1, 2'b10, 140);
+      put_record(1, 2, 510, 1'b0, 2'b11, 150);
+      put_record(1, 2, 511, 1'b0, 2'b00, 160);
+      put_record(1, 2, 2, 1'b0, 2'b01, 170);
+      put_record(1, 2, 3, 1'b0, 2'b10, 180);
+      set_loops(1, 2, 510, 1, 3, 3);
+      put_record(1, 1, 0, 1'b0, 2'b11, 200);
+      put_record(1, 1, 1, 1'b0, 2'b01, 150);
+      put_record(1, 1, 2, 1'b0, 2'b10, 140);
+      put_record(1, 1, 3, 1'b0, 2'b00, 150);
+      put_record(1, 1, 4, 1'b1, 2'b11, 160);
+      set_loops(1, 1, 2, 4, 3, 4);
+      set_enable(1, 4'b0110);
+
+      // Pin 2: a marker before LOOP_END, none on LOOP_END, a stray one after the
+      // loop's passes, and a clean sub-channel that plays on
+      for (int i = 0; i < 5; i++)
+        put_record(2, 0, i, i == 2 || i == 4, 2'b01, 200);
+      set_loops(2, 0, 0, 4, 1, 4);
+      for (int i = 0; i < 4; i++)
+        put_record(2, 1, i, 1'b0, 2'b10, 300);
+      set_loops(2, 1, 0, 3, 1, 3);
+      for (int i = 0; i < 4; i++)
+        put_record(2, 2, i, i == 1 || i == 3, 2'b11, 256);
+      set_loops(2, 2, 1, 1, 3, 3);
+      periodic_stream(2, 3, 64, 5, 200);
+      set_enable(2, 4'b1111);
+
+      // Pin 3: LOOP_COUNT 0 walks straight on, and a lead-in, loop and tail
+      for (int i = 0; i < 5; i++)
+        put_record(3, 0, i, i == 2, 2'b01 + 2'(i % 3), 150 + 20 * i);
+      set_loops(3, 0, 0, 2, 0, 4);
+      put_record(3, 1, 0, 1'b0, 2'b10, 300);
+      put_record(3, 1, 1, 1'b0, 2'b00, 100);
+      put_record(3, 1, 2, 1'b0, 2'b01, 200);
+      put_record(3, 1, 3, 1'b0, 2'b11, 130);
+      put_record(3, 1, 4, 1'b1, 2'b10, 190);
+      put_record(3, 1, 5, 1'b0, 2'b01, 400);
+      put_record(3, 1, 6, 1'b0, 2'b11, 50);
+      set_loops(3, 1, 2, 4, 4, 6);
+      set_enable(3, 4'b0011);
+
+      arm(4'b1111);
+      start_pins(4'b1111);
+      if (models[0].drop || models[0].image || models[0].events.size() != 40)
+        fail("bench: loop of R3 predicted with a flag or a lost event");
+      if (!models[2].image || models[1].image || models[3].image)
+        fail("bench: image errors predicted on the wrong pins");
+      finish_pins(4'b1111, 1500);
+      expect_flags(model_flags(0) | model_flags(1) | model_flags(2) | model_flags(3), "loops");
+      clear_flags('1);
+      expect_flags('0, "loops cleared");
+    endtask
+
+    // drops: same-cycle events in one sub-channel and across sub-channels
+    static task drops();
+      int times [$];
+      bit [1:0] codes [$];
+      int random_times [$];
+      int winners [6];
+
+      // Pin 0: design review R1, events at 9.0, 10.0, 10.5 and 11.0 cycles, then more
+      times = '{9 * 128, 10 * 128, 10 * 128 + 64, 11 * 128, 12 * 128 + 32, 14 * 128, 14 * 128 + 115, 15 * 128 + 13};
+      codes = '{2'b10, 2'b01, 2'b11, 2'b10, 2'b01, 2'b10, 2'b11, 2'b01};
+      event_stream(0, 0, times, codes);
+      set_enable(0, 4'b0001);
+
+      // Pin 1: sub-channels meeting in one cycle, then at random
+      for (int s = 0; s < 4; s++) begin
+        int fines [4];
+        fines = '{0, 5, 64, 127};
+        case (s)
+          0: begin
+            times = '{4 * 128 + 50, 8 * 128 + 10, 24 * 128 + 64};
+            codes = '{2'b01, 2'b01, 2'b10};
+          end
+          1: begin
+            times = '{4 * 128 + 30, 16 * 128 + 127, 24 * 128 + 64};
+            codes = '{2'b10, 2'b01, 2'b11};
+          end
+          2: begin
+            times = '{4 * 128 + 30, 12 * 128, 16 * 128 + 126, 24 * 128 + 64};
+            codes = '{2'b11, 2'b11, 2'b10, 2'b01};
+          end
+          default: begin
+            times = '{4 * 128 + 70, 8 * 128 + 10, 12 * 128 + 127, 20 * 128 + 5, 24 * 128 + 64};
+            codes = '{2'b01, 2'b10, 2'b01, 2'b10, 2'b11};
+          end
+        endcase
+        random_times = '{};
+        for (int i = 0; i < 6; i++)
+          random_times.push_back(128 * $urandom_range(30, 90) + fines[$urandom_range(0, 3)]);
+        random_times.sort();
+        foreach (random_times[i]) begin
+          times.push_back(random_times[i]);
+          codes.push_back(random_code());
+        end
+        event_stream(1, s, times, codes);
+      end
+      set_enable(1, 4'b1111);
+
+      // Pin 2: a drop inside sub-channel 0 next to a merge with sub-channel 1
+      times = '{5 * 128 + 13, 5 * 128 + 115, 7 * 128 + 102, 7 * 128 + 115, 9 * 128 + 26};
+      codes = '{2'b01, 2'b10, 2'b11, 2'b01, 2'b10};
+      event_stream(2, 0, times, codes);
+      times = '{5 * 128 + 64, 7 * 128 + 38, 10 * 128 + 51};
+      codes = '{2'b11, 2'b10, 2'b01};
+      event_stream(2, 1, times, codes);
+      set_enable(2, 4'b0011);
+
+      // Pin 3: no two events in one cycle
+      periodic_stream(3, 1, 128 + 5, 3, 90);
+      set_enable(3, 4'b0010);
+
+      arm(4'b1111);
+      start_pins(4'b1111);
+
+      // The model agrees with the cases worked by hand
+      if (models[0].events.size() != 6 || !models[0].drop || models[0].events[2].cycle != 11)
+        fail("bench: R1 stream predicted wrongly");
+      winners = '{1, 0, 2, 2, 3, 0};
+      for (int i = 0; i < 6; i++)
+        if (models[1].events[i].cycle != 4 * (i + 1) || models[1].events[i].subch != winners[i])
+          fail($sformatf("bench: merge of cycle %0d predicted wrongly", 4 * (i + 1)));
+      if (models[2].events.size() != 4 || models[2].events[0].subch != 0 || models[2].events[1].subch != 1)
+        fail("bench: pin 2 predicted wrongly");
+      if (models[3].drop)
+        fail("bench: pin 3 predicted with a drop");
+
+      finish_pins(4'b1111, 800);
+      expect_flags(model_flags(0) | model_flags(1) | model_flags(2) | model_flags(3), "drops");
+      clear_flags('1);
+      expect_flags('0, "drops cleared");
+    endtask
+
+    // underrun: two sub-channels of one SRAM need 1.5 reads per cycle until cycle 300
+    static task underrun();
+      put_record(0, 0, 0, 1'b0, 2'b10, 0);
+      put_record(0, 0, 1, 1'b1, 2'b10, 256);
+      set_loops(0, 0, 1, 1, 699, 1);
+      put_record(0, 2, 0, 1'b0, 2'b01, 128);
+      put_record(0, 2, 1, 1'b0, 2'b00, 128);
+      put_record(0, 2, 2, 1'b1, 2'b01, 128);
+      set_loops(0, 2, 1, 2, 149, 2);
+      set_enable(0, 4'b0101);
+      periodic_stream(1, 0, 0, 2, 600);
+      set_enable(1, 4'b0001);
+      arm(4'b0011);
+
+      // With the SRAM busy in every cycle, whatever the order of grants, sub-channel 2
+      // has its 301 records by cycle 450 and sub-channel 0 is on time again by cycle
+      // 620, so every event after cycle 800 must play
+      late_first[0] = 0;
+      late_last[0] = 800;
+      start_pins(4'b0011);
+      late_first[0] = -1;
+      late_last[0] = -1;
+      finish_pins(4'b0011, 2000);
+      $display("underrun: pin 0 played %0d events and lost %0d late", events_seen[0], events_lost[0]);
+      if (events_lost[0] == 0)
+        fail("no event was lost under an overload of 1.5 reads per cycle");
+      expect_flags(17'(1) << LATE, "underrun");
+      clear_flags('1);
+    endtask
+
+    // A frame stopped after `edges` edges, with RST_N at its minimum length in CLK cycle
+    // `cycle_after` from that edge (-1: at once) and CS_N high `cs_delay` after the last
+    // falling edge; the next frame starts at the first moment allowed
+    static task frame_with_reset(bit [7:0] opcode, bit [15:0] address, bit [31:0] data, int edges,
+                                 int cycle_after, real cs_delay);
+      bit [31:0] value;
+      fork
+        spi_frame(opcode, address, data, value, edges, cs_delay);
+        begin
+          wait (spi_edge == edges);
+          if (cycle_after < 0) begin
+            #(1.0);
+            pulse_reset(2, 1'b1);
+          end else begin
+            wait_cycles(cycle_after);
+            pulse_reset();
+          end
+        end
+      join
+      exact_next_frame = 1'b1;
+    endtask
+
+    // resets: each reset alone and together, at minimum length, in mid-traffic
+    // and in each cycle of a transfer crossing between the clocks
+    static task resets();
+      bit [31:0] value;
+      bit [3:0] replay_enable;
+      int replay_loops [4][4];
+
+      // Random traffic
+      random_stream(0, 0, 10);
+      random_stream(0, 1, 10);
+      random_stream(2, 0, 10);
+      set_enable(0, 4'b0011);
+      set_enable(2, 4'b0001);
+      set_error_enable($urandom_range(0, 32'h1FFFF));
+      set_register(pin_config_addr(1), 32'($urandom_range(1, 15)));
+      set_register(loop_addr(3, 1, 2), 32'($urandom_range(1, 65535)));
+      put_word(1, 0, 7, 32'hA5A5_0007);
+      replay_enable = models[0].enable;
+      for (int s = 0; s < 4; s++) begin
+        replay_loops[s][0] = models[0].loop_start[s];
+        replay_loops[s][1] = models[0].loop_end[s];
+        replay_loops[s][2] = models[0].loop_count[s];
+        replay_loops[s][3] = models[0].stream_end[s];
+      end
+      arm(4'b0101);
+      start_pins(4'b0101);
+      wait_cycles(30);
+
+      // RST_N alone in mid-run and mid-frame; SCLK pauses and CS_N stays low through it
+      frame_with_reset(8'h02, sram_addr(1, 0, 7), 32'h5A5A_0007, 30, 0, 80.0);
+      expect_reset_state("RST_N in a frame");
+      expect_read(pin_config_addr(1), 32'd0, "PIN_CONFIG after RST_N");
+      expect_read(loop_addr(3, 1, 2), 32'd0, "LOOP_COUNT after RST_N");
+      expect_read(sram_addr(1, 0, 7), 32'hA5A5_0007, "SRAM word of a frame cut by RST_N");
+
+      // SRAM contents survive; RST_N alone between frames, then a frame at once
+      set_enable(0, replay_enable);
+      for (int s = 0; s < 4; s++)
+        set_loops(0, s, replay_loops[s][0], replay_loops[s][1], replay_loops[s][2], replay_loops[s][3]);
+      arm(4'b0001);
+      start_pins(4'b0001);
+      wait_cycles(40);
+      pulse_reset();
+      exact_next_frame = 1'b1;
+      expect_reset_state("RST_N between frames");
+
+      // CS_N alone at 40 ns in mid-run: cut frames do nothing, the next one works
+      set_enable(0, replay_enable);
+      for (int s = 0; s < 4; s++)
+        set_loops(0, s, replay_loops[s][0], replay_loops[s][1], replay_loops[s][2], replay_loops[s][3]);
+      arm(4'b0001);
+      start_pins(4'b0001);
+      spi_frame(8'h02, ERROR_ENABLE_ADDR, 32'h0000_1234, value, 5);
+      exact_next_frame = 1'b1;
+      spi_frame(8'h02, ERROR_ENABLE_ADDR, 32'h0000_1234, value, 40);
+      exact_next_frame = 1'b1;
+      expect_read(ERROR_ENABLE_ADDR, ERROR_ENABLE_RESET, "write cut at edge 40");
+      spi_frame(8'h02, ERROR_ENABLE_ADDR, 32'h0000_1234, value, 55);
+      exact_next_frame = 1'b1;
+      expect_read(ERROR_ENABLE_ADDR, ERROR_ENABLE_RESET, "write cut at edge 55");
+      spi_frame(8'h03, ID_ADDR, 32'd0, value, 28);
+      exact_next_frame = 1'b1;
+      expect_read(ID_ADDR, ID_VALUE, "read after a read cut at edge 28");
+      finish_pins(4'b0001, 1000);
+      expect_flags(model_flags(0), "replay after RST_N");
+      clear_flags('1);
+
+      // Both together at minimum length in mid-run and mid-frame
+      set_enable(0, replay_enable);
+      for (int s = 0; s < 4; s++)
+        set_loops(0, s, replay_loops[s][0], replay_loops[s][1], replay_loops[s][2], replay_loops[s][3]);
+      arm(4'b0001);
+      start_pins(4'b0001);
+      wait_cycles(20);
+      frame_with_reset(8'h02, ERROR_ENABLE_ADDR, 32'h0000_4321, 50, 1, 2.0);
+      expect_reset_state("RST_N with CS_N");
+
+      // RST_N alone, and with CS_N, in each cycle of a write's and a read's crossing
+      // into CLK; cycle -1 lies before the first CLK edge that samples the toggle
+      for (int j = -1; j < 10; j++) begin
+        frame_with_reset(8'h02, ERROR_ENABLE_ADDR, 32'h0000_A5A0 + j + 1, 56, j, (j + 4) * period_ns + 10.0);
+        expect_read(ERROR_ENABLE_ADDR, ERROR_ENABLE_RESET, $sformatf("RST_N in cycle %0d of a write crossing", j));
+        frame_with_reset(8'h02, ERROR_ENABLE_ADDR, 32'h0000_5A50 + j + 1, 56, j,
+                         (j < 1) ? 3.0 : (j + 1) * period_ns - SCLK_HALF_NS + 3.0);
+        expect_read(ERROR_ENABLE_ADDR, ERROR_ENABLE_RESET, $sformatf("RST_N and CS_N in cycle %0d of a write crossing", j));
+        frame_with_reset(8'h03, ID_ADDR, 32'd0, 24, j, (j + 4) * period_ns + 10.0);
+        expect_read(ID_ADDR, ID_VALUE, $sformatf("read after RST_N in cycle %0d of a read crossing", j));
+      end
+
+      // RST_N while read data crosses back into SCLK and while it is shifted out, with
+      // SCLK paused after each edge and CS_N low; MISO must fall with RST_N
+      for (int k = 25; k <= 40; k++) begin
+        frame_with_reset(8'h03, ID_ADDR, 32'd0, k, 0, 4 * period_ns + 10.0);
+        expect_read(ID_ADDR, ID_VALUE, $sformatf("read after RST_N at edge %0d of a read", k));
+      end
+
+      // CS_N alone in each cycle of a write crossing: the write completes
+      for (int j = 0; j < 8; j++) begin
+        spi_frame(8'h02, ERROR_ENABLE_ADDR, 32'h0000_0C00 | j, value, 56, j * period_ns + 1.0);
+        exact_next_frame = 1'b1;
+        expect_read(ERROR_ENABLE_ADDR, 32'h0000_0C00 | j, $sformatf("write with CS_N in cycle %0d of its crossing", j));
+      end
+      error_enable = 32'h0000_0C07;
+      set_error_enable(ERROR_ENABLE_RESET);
+
+      // CS_N alone in each cycle of a read crossing: the read completes, here refused
+      arm(4'b1000);
+      for (int j = 0; j < 8; j++) begin
+        spi_frame(8'h03, sram_addr(3, 0, 0), 32'd0, value, 24, j * period_ns + 1.0);
+        exact_next_frame = 1'b1;
+        expect_flags(17'(1) << 15, $sformatf("read with CS_N in cycle %0d of its crossing", j));
+        clear_flags(32'(1) << 15);
+      end
+      spi_frame(8'h03, sram_addr(3, 0, 0), 32'd0, value, 23);
+      exact_next_frame = 1'b1;
+      expect_flags('0, "read cut at edge 23");
+      stop_pins(4'b1000);
+    endtask
+
+    // bist: refused starts and accesses, a clean pass, SRAMs cleared
+    static task bist();
+      localparam int BIST_CYCLES = 40973;
+      bit [31:0] status;
+      longint begin_cycle;
+      int words [3];
+
+      put_word(0, 0, 3, 32'hDEAD_0003);
+      put_word(3, 1, 1000, 32'hBEEF_1000);
+
+      // Start refused with a pin ARMED
+      arm(4'b0100);
+      spi_write(COMMAND_ADDR, 32'h0000_0100);
+      read_status(status);
+      if (status !== 32'h0000_0020)
+        fail($sformatf("STATUS 0x%08h after a BIST start with pin 2 ARMED", status));
+      expect_flags(17'(1) << CHIP_COMMAND, "BIST start with a pin ARMED");
+      stop_pins(4'b0100);
+      clear_flags('1);
+
+      // Start, then ARM, accesses and another start are refused while it runs
+      spi_write(COMMAND_ADDR, 32'h0000_0100);
+      begin_cycle = edge_cycle[56];
+      read_status(status);
+      if (status[9:8] !== 2'b01)
+        fail($sformatf("STATUS 0x%08h after a BIST start, expected busy", status));
+      spi_write(COMMAND_ADDR, 32'h0000_0002);
+      spi_write(sram_addr(0, 0, 3), 32'h1111_1111);
+      expect_read(sram_addr(0, 0, 3), 32'd0, "SRAM read during BIST");
+      spi_write(pin_config_addr(3), 32'h0000_0001);
+      spi_write(COMMAND_ADDR, 32'h0000_0100);
+      read_status(status);
+      if (status[7:0] !== 8'd0 || status[8] !== 1'b1)
+        fail($sformatf("STATUS 0x%08h during BIST, expected busy with every pin IDLE", status));
+      expect_flags((17'(1) << 3) | (17'(1) << 7) | (17'(1) << 15) | (17'(1) << CHIP_COMMAND), "refused during BIST");
+
+      // Clean pass, busy for 40,973 cycles from the cycle that takes the start. The
+      // STATUS read is taken about five cycles after edge 24 of its frame.
+      wait_until_cycle(begin_cycle + BIST_CYCLES - 300);
+      read_status(status);
+      if (status[8] !== 1'b1)
+        fail($sformatf("STATUS 0x%08h: BIST ended before cycle %0d of %0d", status, edge_cycle[24] - begin_cycle,
+                       BIST_CYCLES));
+      wait_until_cycle(begin_cycle + BIST_CYCLES + 40);
+      read_status(status);
+      if (status !== 32'h0000_0200)
+        fail($sformatf("STATUS 0x%08h %0d cycles after the BIST start, expected done without fail bits",
+                       status, edge_cycle[24] - begin_cycle));
+
+      // ARM with BIST start in one write: the ARM acts and the start is refused
+      clear_flags('1);
+      spi_write(COMMAND_ADDR, 32'h0000_0101);
+      wait_states(4'b0001, ARMED, 200, "ARM with a BIST start");
+      read_status(status);
+      if (status[9:8] !== 2'b10)
+        fail($sformatf("STATUS 0x%08h after ARM with a BIST start", status));
+      expect_flags(17'(1) << CHIP_COMMAND, "ARM with a BIST start");
+      stop_pins(4'b0001);
+      clear_flags('1);
+
+      // Every SRAM reads 0 afterwards
+      for (int p = 0; p < 4; p++)
+        for (int m = 0; m < 2; m++) begin
+          words = '{0, $urandom_range(1, 1022), 1023};
+          foreach (words[i])
+            expect_read(sram_addr(p, m, words[i]), 32'd0, $sformatf("pin %0d SRAM %0d after BIST", p, m));
+        end
+      expect_read(sram_addr(0, 0, 3), 32'd0, "word written before BIST");
+      expect_read(sram_addr(3, 1, 1000), 32'd0, "word written before BIST");
+      expect_read(pin_config_addr(3), 32'd0, "PIN_CONFIG write refused during BIST");
+      for (int p = 0; p < 4; p++)
+        for (int m = 0; m < 2; m++)
+          for (int w = 0; w < 1024; w++)
+            models[p].set_word(m, w, 32'd0);
+
+      // A new start clears done; RST_N ends it
+      clear_flags('1);
+      spi_write(COMMAND_ADDR, 32'h0000_0100);
+      read_status(status);
+      if (status !== 32'h0000_0100)
+        fail($sformatf("STATUS 0x%08h after a second start, expected busy and not done", status));
+      pulse_reset();
+      expect_reset_state("RST_N during BIST");
+    endtask
+
+    // start: first events at coarse 0 and 1, a second run, START beside a running pin
+    static task start();
+      int times [$];
+      bit [1:0] codes [$];
+      bit [31:0] status;
+
+      times = '{38, 3 * 128 + 5, 7 * 128 + 100, 20 * 128};
+      codes = '{2'b10, 2'b01, 2'b11, 2'b01};
+      event_stream(0, 0, times, codes);
+      times = '{128 + 90, 2 * 128, 5 * 128 + 1};
+      codes = '{2'b01, 2'b11, 2'b10};
+      event_stream(1, 1, times, codes);
+      periodic_stream(2, 0, 0, 5, 6000);
+      set_enable(0, 4'b0001);
+      set_enable(1, 4'b0010);
+      set_enable(2, 4'b0001);
+      arm(4'b0111);
+      start_pins(4'b0111);
+      finish_pins(4'b0011, 600);
+
+      // Pin 0 again and pin 3 for the first time, while pin 2 runs
+      put_record(3, 2, 0, 1'b1, 2'b11, 0);
+      set_loops(3, 2, 0, 0, 0, 0);
+      set_enable(3, 4'b0100);
+      arm(4'b1001);
+      odd_start_pulse();
+      wait_cycles(20);
+      read_status(status);
+      if (status[7:0] !== 8'b1011_0010)
+        fail($sformatf("STATUS 0x%08h after START over an odd edge only", status));
+      start_pins(4'b1001);
+      finish_pins(4'b1001, 600);
+      read_status(status);
+      if (pin_state(status, 2) != RUNNING)
+        fail("pin 2 left RUNNING when other pins started");
+      stop_pins(4'b0100);
+      expect_flags('0, "start");
+    endtask
+
+    // arbiter: a busy sub-channel keeps its reads while its neighbour on the SRAM
+    // has a cluster of none records that are not needed yet
+    static task arbiter();
+      put_record(0, 0, 0, 1'b0, 2'b10, 0);
+      for (int j = 1; j <= 7; j++)
+        put_record(0, 0, j, j == 7, 2'b01 + 2'(j % 3), (j == 7) ? 256 : 128);
+      set_loops(0, 0, 1, 7, 194, 7);
+      put_record(0, 2, 0, 1'b0, 2'b11, 7 * 128 + 64);
+      for (int j = 1; j <= 10; j++)
+        put_record(0, 2, j, 1'b0, 2'b00, 12 * 128);
+      put_record(0, 2, 11, 1'b1, 2'b11, 8 * 128);
+      set_loops(0, 2, 1, 11, 11, 11);
+      set_enable(0, 4'b0101);
+      arm(4'b0001);
+      start_pins(4'b0001);
+      if (models[0].drop)
+        fail("bench: arbiter streams predicted with a drop");
+      finish_pins(4'b0001, 2500);
+      expect_flags('0, "arbiter");
+    endtask
+
+    // wrap: none records of the largest delta push a sub-channel 2^31 cycles ahead
+    static task wrap();
+      bit [31:0] status;
+
+      periodic_stream(0, 0, 5, 3, 3000);
+      put_record(0, 1, 0, 1'b1, 2'b00, 29'h1FFF_FFFF);
+      put_record(0, 1, 1, 1'b0, 2'b10, 0);
+      set_loops(0, 1, 0, 0, 2000, 1);
+      set_enable(0, 4'b0011);
+      arm(4'b0001, 4000);
+      start_pins(4'b0001, 20000);
+      wait_cycles(1500);
+
+      // A refused write sets the command flag, which STOP keeps
+      spi_write(pin_config_addr(0), 32'h0000_000F);
+      stop_pins(4'b0001);
+      expect_flags(17'(1) << REFUSED, "wrap");
+      clear_flags('1);
+
+      // STOP in ARMING, which takes over 512 cycles here
+      spi_write(COMMAND_ADDR, 32'h0000_0001);
+      read_status(status);
+      if (pin_state(status, 0) != ARMING)
+        fail($sformatf("STATUS 0x%08h shortly after ARM, expected ARMING", status));
+      spi_write(COMMAND_ADDR, 32'h0000_0010);
+      wait_states(4'b0001, IDLE, 200, "STOP in ARMING");
+
+      // STOP cleared the prefetch, so the pin arms from the first records again
+      arm(4'b0001, 4000);
+      start_pins(4'b0001, 20000);
+      wait_cycles(300);
+      stop_pins(4'b0001);
+      expect_flags('0, "wrap after STOP");
+    endtask
+
+  endclass
+
+endpackage
