@@ -62,7 +62,7 @@ Ports
      - ``CLK`` forwarded
      - sampling clock for pins 0 and 1 (south) and pins 2 and 3 (north)
 
-``FCLK_S`` and ``FCLK_N`` run continuously from ``CLK`` edge 1, the second rising edge after ``RST_N`` is released (cycles are numbered under Starting), whatever the pin states. They are held low only while ``RST_N`` is low. The card samples a pin's event outputs on the rising edge of its edge's ``FCLK``. The data of cycle *n* is launched by ``CLK`` edge *n* together with ``FCLK`` edge *n*, and the card takes it on ``FCLK`` edge *n* + 1.
+``FCLK_S`` and ``FCLK_N`` run continuously from ``CLK`` edge 1, the second rising edge after ``RST_N`` is released (cycles are numbered under Starting), whatever the pin states. They are low while ``RST_N`` is low and stay low through cycle 0, so their first rising edge is ``CLK`` edge 1. The card samples a pin's event outputs on the rising edge of its edge's ``FCLK``. The data of cycle *n* is launched by ``CLK`` edge *n* together with ``FCLK`` edge *n*, and the card takes it on ``FCLK`` edge *n* + 1.
 
 While ``RST_N`` is low, SPI frames and ``START`` are ignored and every output is 0.
 
@@ -272,9 +272,9 @@ Pin states
      - cycle counter advancing, events playing
      - every enabled sub-channel ended: to IDLE; STOP: to IDLE
 
-A sub-channel is loaded when its prefetch buffer is full, when its stream has ended, or when it has paused because its running time leads by 2^31 cycles. A sub-channel has ended when it has played or dropped its last record, or has stopped on an image error. A pin armed with no enabled sub-channel goes through ARMING to ARMED, and ends at once when started.
+A sub-channel is loaded when its prefetch buffer is full, when its stream has ended, or when it has paused because its running time leads by 2^31 cycles. A sub-channel has ended when it has read its last record and each of its events has played or been dropped, or when it has stopped on an image error. A none record is consumed as it is read and never waits for its time, so none records at the end of a stream do not hold its end back to their running time. The reader takes them while the last event waits in the prefetch buffer, one record a cycle. For example, a drive high at cycle 1000 followed by two none records with deltas of 5000 ends when the drive high plays, and not at cycle 1078. A pin armed with no enabled sub-channel goes through ARMING to ARMED, and ends at once when started.
 
-STOP clears the pin's prefetched records and returns it to IDLE. It keeps the registers, the SRAM contents and the flags.
+STOP clears the pin's prefetched records and returns it to IDLE. It keeps the registers, the SRAM contents and the flags. A running pin may still show events launched by the first five rising ``CLK`` edges after edge 56 of the ``COMMAND`` write, and from the sixth edge on it shows code 00.
 
 Starting
 --------
@@ -286,7 +286,7 @@ The start latency is six cycles: an event at time 0 of a pin started by ``START`
 Events of a run
 ~~~~~~~~~~~~~~~
 
-Every event of every enabled sub-channel plays in its cycle, except those dropped by the rules above. A pin returns to IDLE within a few cycles after its last event has played.
+Every event of every enabled sub-channel plays in its cycle, except those dropped by the rules above. A pin returns to IDLE within two cycles after every enabled sub-channel has ended (see Pin states).
 
 Flags
 -----
@@ -345,7 +345,7 @@ Requests that meet
 Memory BIST
 -----------
 
-A BIST start runs March C- on every SRAM, pin 0's pair first and pin 3's last, with both SRAMs of a pin tested together. March C- writes all zeros, then reads zeros and writes ones upwards, reads ones and writes zeros upwards, reads zeros and writes ones downwards, reads ones and writes zeros downwards, and reads zeros. Each pair takes 10,243 cycles, and ``STATUS`` shows busy for 40,973 cycles in all (about 410 us). ``STATUS`` shows busy while it runs, then done, with a fail bit for each SRAM that returned a wrong word. A new start clears done and the fail bits. After the test every SRAM word is 0.
+A BIST start runs March C- on every SRAM, pin 0's pair first and pin 3's last, with both SRAMs of a pin tested together. March C- writes all zeros, then reads zeros and writes ones upwards, reads ones and writes zeros upwards, reads zeros and writes ones downwards, reads ones and writes zeros downwards, and reads zeros. Each pair takes 10,243 cycles, and ``STATUS`` shows busy for 40,974 cycles in all (about 410 us). ``STATUS`` shows busy while it runs, then done, with a fail bit for each SRAM that returned a wrong word. The fail bits are final from the cycle in which done is first shown. A new start clears done and the fail bits. After the test every SRAM word is 0.
 
 Resets
 ------

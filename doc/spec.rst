@@ -124,7 +124,7 @@ Same-cycle events in one sub-channel are dropped in ``ts_accum``. Rather than th
 Reader and arbiter
 ~~~~~~~~~~~~~~~~~~
 
-``subch_reader`` holds the record index and the jumps left. From index *i* it goes to ``LOOP_START`` if *i* is ``LOOP_END`` and jumps remain, else it ends if *i* is ``STREAM_END``, else to *i* + 1. It issues one read a cycle while it has credit, has not ended and is not paused, without waiting for read data. When ``ts_accum`` finds a marker error it ends the sub-channel: the reads already in flight are discarded as they arrive, and their credits are returned.
+``subch_reader`` holds the record index and the jumps left. From index *i* it goes to ``LOOP_START`` if *i* is ``LOOP_END`` and jumps remain, else it ends if *i* is ``STREAM_END``, else to *i* + 1. It issues one read a cycle while it has credit, has not ended and is not paused, without waiting for read data. A sub-channel has ended once its walk is done and every credit is back. None records return their credit as ``ts_accum`` consumes them, so a stream that closes with none records ends when its last event pops, and not at the running time that those records reach. When ``ts_accum`` finds a marker error it ends the sub-channel: the reads already in flight are discarded as they arrive, and their credits are returned.
 
 ``read_arbiter`` serves the sub-channels of one SRAM. Each sub-channel's running time is compared in registered form (the wrapped difference of the two running times, one cycle old), and the earlier one wins, ties going to the lower index. A sub-channel whose records are none records therefore falls behind a sub-channel that is due, and never takes its reads. The macro's ``A_MEN`` is high only in cycles that read or write (an RTL assertion checks it at every macro). An SPI access is granted only while the pin is IDLE, when no prefetch runs, so the two never meet.
 
@@ -180,10 +180,12 @@ At 25 MHz ``SCLK`` we count the worst read, an SRAM word, in ``CLK`` edges after
 
 That is at most 150 ns, before edge 28 at 160 ns. The return toggle needs two ``SCLK`` edges to pass its synchronizer (28 and 29), so it is visible from edge 30, and edge 32 loads the read word. The toggle would still be in time if it reached the synchronizer just before edge 30 (240 ns), which leaves about 90 ns of margin. For a chip register the return toggle flips at edge 6, and the read is visible from edge 28.
 
+A ``STOP`` write goes the same way after edge 56. ``chip_regs`` registers the stop strobe on ``CLK`` edge 5 at the latest, and on edge 6 the pin enters IDLE and ``out_stage`` is cleared. An event launched by edge 5 can therefore still reach the pads, and none launched later. Without a metastable first stage everything happens one edge earlier.
+
 Memory BIST
 -----------
 
-``mbist_ctrl`` runs March C- on one pin's two SRAMs at a time, pins 0 to 3 in turn, so that no more than two macros are active at once (design review finding R11). It broadcasts the BIST enable of the pin under test, the memory, write and read enables, the address, the pattern bit to write and the bit expected on a read. Each ``mbist_collar`` registers these onto its macro's ``A_BIST_*`` pins, writes the pattern bit to all 32 bits, carries the expected bit along with each read, compares the read-data register with it three cycles after the read is broadcast, and keeps a sticky fail bit. The fail bit holds a read's result four cycles after its broadcast. Every macro enable is held low in the cycle before a change of ``A_BIST_EN``, in the cycle of the change and in the cycle after it, as the macro's datasheet requires, and two assertions in ``mbist_ctrl`` check the broadcast for it. Each pin takes 10,243 cycles: one to switch ``bist_en``, one to settle, 10,240 March C- operations and one to drain. One more cycle releases the last ``bist_en``. A BIST start is accepted only with all four pins IDLE, and while it runs ARM and SRAM access are refused, so no stream is overwritten and no SPI word is lost.
+``mbist_ctrl`` runs March C- on one pin's two SRAMs at a time, pins 0 to 3 in turn, so that no more than two macros are active at once (design review finding R11). It broadcasts the BIST enable of the pin under test, the memory, write and read enables, the address, the pattern bit to write and the bit expected on a read. Each ``mbist_collar`` registers these onto its macro's ``A_BIST_*`` pins, writes the pattern bit to all 32 bits, carries the expected bit along with each read, compares the read-data register with it three cycles after the read is broadcast, and keeps a sticky fail bit. The fail bit holds a read's result four cycles after its broadcast. Every macro enable is held low in the cycle before a change of ``A_BIST_EN``, in the cycle of the change and in the cycle after it, as the macro's datasheet requires, and two assertions in ``mbist_ctrl`` check the broadcast for it. Each pin takes 10,243 cycles: one to switch ``bist_en``, one to settle, 10,240 March C- operations and one to drain. Two more cycles close the test: one releases the last ``bist_en``, and in the other the collars compare the last read, so ``done`` is never shown before the last fail bit has settled. A BIST start is accepted only with all four pins IDLE, and while it runs ARM and SRAM access are refused, so no stream is overwritten and no SPI word is lost.
 
 Clocks
 ------
@@ -206,6 +208,8 @@ Clocks
    * - one per edge's forwarded clock
      - always from cycle 1, by the core reset
 
+Every gate in the table except the forwarded clocks' is also open while the core reset is asserted, so that gated flops see clock edges in reset. A simulation that starts from a random state clears a flop whose reset is already low only on a clock edge, and an assertion on a gated clock would otherwise compare with values sampled before the reset.
+
 Synthesis adds fine gates on register enables below them, so that at least 92% of ``CLK``-domain flops sit behind a gate. Each edge's output registers and its ``FCLK`` gate hang on one branch of the tree, balanced across the two pins of the edge, and registers on port paths stay within 250 ps of their mean arrival.
 
 The forwarded clocks run continuously in functional mode: the card samples the last event of a run on the edge after it, so a forwarded clock that stopped with the pins would lose that event.
@@ -215,7 +219,7 @@ The SPI logic is clocked by ``SCLK`` in ``func`` and ``bist`` and by ``CLK`` in 
 Resets
 ------
 
-``RST_N`` clears every register asynchronously. ``reset_sync`` is one register that releases the core's reset on the ``CLK`` edge after ``RST_N`` rises, and the reset tree has a full cycle from it. The ``SCLK`` domain's held words and toggles are cleared by the same reset and released while ``SCLK`` is idle, since no frame may start within 40 ns of the release. ``CS_N`` high clears the SPI frame state asynchronously, but not while ``TEST_MODE`` is 1, when ``CS_N`` carries scan data (design review finding R4).
+``RST_N`` clears every register asynchronously. ``reset_sync`` is one register that releases the core's reset on the ``CLK`` edge after ``RST_N`` rises, and the reset tree has a full cycle from it. ``spi_slave`` takes ``RST_N`` straight from its pad instead, for its held words, its request toggle and its frame state. Its frame reset is asserted while ``RST_N`` is low or ``CS_N`` is high. Taken from the core reset, it would start asserted in a simulation that starts the release register at 0, and with ``CS_N`` idle high it would never fall, so the frame state would keep its random start value. ``RST_N`` itself is driven from the start, so its first falling edge clears the frame. The ``SCLK`` side needs no release register, because no frame may start within 40 ns of the release. ``CS_N`` high clears the SPI frame state asynchronously, but not while ``TEST_MODE`` is 1, when ``CS_N`` carries scan data (design review finding R4).
 
 Modes
 -----

@@ -58,9 +58,12 @@ module barograph_core #(
   logic        bus_done;
   logic [31:0] bus_rdata;
 
+  // The SPI slave takes RST_N straight from its pad. Its frame reset also
+  // asserts on CS_N high, and on the core reset it could start asserted in
+  // simulation and never fall while CS_N idles high.
   spi_slave u_spi_slave (
     .spi_clk(spi_clk),
-    .rst_n(core_rst_n),
+    .rst_n(rst_n),
     .cs_n(cs_n),
     .test_mode(test_mode),
     .mosi(mosi),
@@ -110,9 +113,11 @@ module barograph_core #(
   logic [7:0]   bist_fail;
   logic         chip_error;
 
+  // Functional gates stay open while the core reset is asserted, so that
+  // gated flops and their assertions see clock edges in reset.
   cg_cell u_regs_gate (
     .clk(clk),
-    .enable(bus_valid),
+    .enable(bus_valid | ~core_rst_n),
     .test_enable(scan_en),
     .gated_clk(regs_clk)
   );
@@ -170,7 +175,7 @@ module barograph_core #(
 
   cg_cell u_bist_gate (
     .clk(clk),
-    .enable(bist_busy | bist_start),
+    .enable(bist_busy | bist_start | ~core_rst_n),
     .test_enable(scan_en),
     .gated_clk(bist_clk)
   );

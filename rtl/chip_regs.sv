@@ -116,9 +116,8 @@ module chip_regs (
   // An ARM in the same write would leave a pin busy under the BIST.
   assign bist_allowed = (pin_state == 8'h00) & ~bist_busy & (arm_request == 4'h0);
 
-  // ERROR_ENABLE stays on the ungated clock. Its reset value is not 0, and a
-  // two-state simulator starts the core reset low with no falling edge, so a
-  // gated copy would never take that value before the first write.
+  // ERROR_ENABLE is written in the cycle after bus_valid, when the chip_regs
+  // gate is already closed, so it stays on the ungated clock.
   logic [16:0] error_enable;
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -30,7 +30,8 @@ module mbist_ctrl (
     SETTLE,
     RUN,
     DRAIN,
-    RELEASE
+    RELEASE,
+    COMPARE
   } phase_t;
 
   localparam logic [2:0] LAST_ELEMENT = 3'd5;
@@ -108,6 +109,11 @@ module mbist_ctrl (
           end
         end
         RELEASE: begin
+          phase <= COMPARE;
+        end
+        // The collars compare the last read four cycles after its broadcast,
+        // one cycle after RELEASE, so done waits for that fail bit.
+        COMPARE: begin
           phase <= IDLE;
           done <= 1'b1;
         end

@@ -54,9 +54,10 @@ module pin_slice #(
   logic pin_clk;
   logic pin_gate_enable;
 
+  // Gates open in reset, so that gated flops see clock edges there
   cg_cell u_pin_gate (
     .clk(clk),
-    .enable(pin_gate_enable),
+    .enable(pin_gate_enable | ~rst_n),
     .test_enable(scan_en),
     .gated_clk(pin_clk)
   );
@@ -272,7 +273,7 @@ module pin_slice #(
 
     cg_cell u_subch_gate (
       .clk(clk),
-      .enable(subch_gate_enable[s]),
+      .enable(subch_gate_enable[s] | ~rst_n),
       .test_enable(scan_en),
       .gated_clk(subch_clk)
     );
