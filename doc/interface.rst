@@ -62,7 +62,7 @@ Ports
      - ``CLK`` forwarded
      - sampling clock for pins 0 and 1 (south) and pins 2 and 3 (north)
 
-``FCLK_S`` and ``FCLK_N`` run continuously from ``CLK`` edge 1, the second rising edge after ``RST_N`` is released (cycles are numbered under Starting), whatever the pin states. They are low while ``RST_N`` is low and stay low through cycle 0, so their first rising edge is ``CLK`` edge 1. The card samples a pin's event outputs on the rising edge of its edge's ``FCLK``. The data of cycle *n* is launched by ``CLK`` edge *n* together with ``FCLK`` edge *n*, and the card takes it on ``FCLK`` edge *n* + 1.
+``FCLK_S`` and ``FCLK_N`` run continuously from ``CLK`` edge 1, the second rising edge after ``RST_N`` is released (cycles are numbered under Starting), whatever the pin states. They fall when ``RST_N`` falls, or at the end of a high phase already under way, stay low while ``RST_N`` is low and through cycle 0, so their first rising edge is ``CLK`` edge 1. The card samples a pin's event outputs on the rising edge of its edge's ``FCLK``. The data of cycle *n* is launched by ``CLK`` edge *n* together with ``FCLK`` edge *n*, and the card takes it on ``FCLK`` edge *n* + 1.
 
 While ``RST_N`` is low, SPI frames and ``START`` are ignored and every output is 0.
 
@@ -371,4 +371,4 @@ Resets
 Test modes
 ----------
 
-With ``TEST_MODE`` = 1 the chip is in scan mode: ``SCAN_EN`` = 1 shifts and ``SCAN_EN`` = 0 captures, both on ``CLK``. The four scan chains enter on ``MOSI``, ``CS_N``, ``SCLK`` and ``START`` and leave on ``MISO``, ``ERROR``, ``P0_CODE[0]`` and ``P2_CODE[0]``. In scan mode the SPI logic is clocked by ``CLK``.
+With ``TEST_MODE`` = 1 the chip is in scan mode: ``SCAN_EN`` = 1 shifts and ``SCAN_EN`` = 0 captures, both on ``CLK``. The four scan chains enter on ``MOSI``, ``CS_N``, ``SCLK`` and ``START`` and leave on ``MISO``, ``ERROR``, ``P0_CODE[0]`` and ``P2_CODE[0]``. In scan mode the SPI logic is clocked by ``CLK``: with ``SCAN_EN`` = 0 and ``CS_N`` low it samples ``MOSI`` on rising ``CLK`` edges and takes frames as in functional mode, and ``CS_N`` does not reset the frame.

@@ -44,15 +44,17 @@ package barograph_runs_pkg;
       expect_flags('0, "workload");
     endtask
 
-    // idle: every pin ARMED and none running
+    // idle: every pin ARMED and none running, then every sub-channel played
     static task idle();
       real start_ns;
       real end_ns;
       bit [31:0] status;
 
+      // Gaps of 3 to 6 cycles make pops meet FIFO writes with entries stored
       for (int p = 0; p < 4; p++) begin
-        periodic_stream(p, 0, $urandom_range(0, 127), 3, 60);
-        set_enable(p, 4'b0001);
+        for (int s = 0; s < 4; s++)
+          random_gap_stream(p, s, 2 * s + p, 6, 4);
+        set_enable(p, 4'b1111);
       end
       arm(4'b1111);
 
@@ -66,7 +68,8 @@ package barograph_runs_pkg;
 
       start_pins(4'b1111);
       finish_pins(4'b1111, 600);
-      expect_flags('0, "idle");
+      expect_flags(model_flags(0) | model_flags(1) | model_flags(2) | model_flags(3), "idle");
+      clear_flags('1);
     endtask
 
     // one_pin: pin 0 at one event per cycle from both SRAMs, the others IDLE
@@ -93,12 +96,14 @@ package barograph_runs_pkg;
       expect_flags('0, "one_pin");
     endtask
 
-    // spi: register map, refused accesses, flags and ERROR
+    // spi: register map, a write in capture mode, refused accesses, flags and ERROR
     static task spi();
       bit [15:0] unmapped [$];
       bit [15:0] fields [$];
       bit [31:0] widths [5];
       bit [31:0] values [5];
+      bit [31:0] field_widths [$];
+      bit [31:0] capture_value;
       bit [31:0] status;
       bit [31:0] loop_count_value;
       bit [31:0] record_value;
@@ -166,6 +171,37 @@ package barograph_runs_pkg;
       expect_read(loop_addr(0, 3, 3), 32'd0, "STREAM_END after unmapped writes");
       expect_read(sram_addr(0, 0, 0), 32'h0BAD_F00D, "SRAM word 0 after unmapped writes");
       expect_read(sram_addr(3, 1, 1023), 32'h7E57_0001, "SRAM word 1023 after unmapped writes");
+
+      // A value of its own in every pin register, written to all before any is read
+      fields = '{};
+      field_widths = '{};
+      for (int p = 0; p < 4; p++) begin
+        fields.push_back(pin_config_addr(p));
+        field_widths.push_back(32'h0000_000F);
+        for (int s = 0; s < 4; s++)
+          for (int field = 0; field < 4; field++) begin
+            fields.push_back(loop_addr(p, s, field));
+            field_widths.push_back((field == 2) ? 32'h0000_FFFF : 32'h0000_01FF);
+          end
+      end
+      foreach (fields[i]) begin
+        bit [31:0] value;
+        value = $urandom();
+        if ((value & field_widths[i]) == 0)
+          value[0] = 1'b1;
+        spi_write(fields[i], value);
+        known[fields[i]] = value & field_widths[i];
+      end
+      foreach (fields[i])
+        expect_read(fields[i], known[fields[i]], "pin register value");
+      for (int p = 0; p < 4; p++)
+        set_register(pin_config_addr(p), 32'd0);
+
+      // A write clocked on CLK in capture mode, read back in functional mode
+      capture_value = $urandom_range(1, 32'h1FFFF);
+      capture_write(ERROR_ENABLE_ADDR, capture_value);
+      expect_read(ERROR_ENABLE_ADDR, capture_value, "write in capture mode");
+      set_error_enable(ERROR_ENABLE_RESET);
 
       // ARM and STOP in one write: STOP wins without a flag
       spi_write(COMMAND_ADDR, 32'h0000_0011);
@@ -273,7 +309,9 @@ package barograph_runs_pkg;
       put_record(0, 3, 2, 1'b0, 2'b01, 288);
       put_record(0, 3, 3, 1'b1, 2'b00, 192);
       set_loops(0, 3, 1, 3, 9, 3);
-      set_enable(0, 4'b1001);
+      stopped_stream(0, 1);
+      stopped_stream(0, 2);
+      set_enable(0, 4'b1111);
 
       // Pin 1: a loop across the end of region 1, and LOOP_END on STREAM_END
       put_record(1, 2, 0, 1'b0, 2'b01, 130);
@@ -289,16 +327,16 @@ package barograph_runs_pkg;
       put_record(1, 1, 3, 1'b0, 2'b00, 150);
       put_record(1, 1, 4, 1'b1, 2'b11, 160);
       set_loops(1, 1, 2, 4, 3, 4);
-      set_enable(1, 4'b0110);
+      stopped_stream(1, 0);
+      stopped_stream(1, 3);
+      set_enable(1, 4'b1111);
 
-      // Pin 2: a marker before LOOP_END, none on LOOP_END, a stray one after the
-      // loop's passes, and a clean sub-channel that plays on
+      // Pin 2: a marker before LOOP_END with a long walk behind it, a stray one on
+      // record 0, a stray one after the loop's passes, and a clean sub-channel that plays on
       for (int i = 0; i < 5; i++)
         put_record(2, 0, i, i == 2 || i == 4, 2'b01, 200);
-      set_loops(2, 0, 0, 4, 1, 4);
-      for (int i = 0; i < 4; i++)
-        put_record(2, 1, i, 1'b0, 2'b10, 300);
-      set_loops(2, 1, 0, 3, 1, 3);
+      set_loops(2, 0, 0, 4, 65535, 4);
+      stopped_stream(2, 1);
       for (int i = 0; i < 4; i++)
         put_record(2, 2, i, i == 1 || i == 3, 2'b11, 256);
       set_loops(2, 2, 1, 1, 3, 3);
@@ -317,18 +355,40 @@ package barograph_runs_pkg;
       put_record(3, 1, 5, 1'b0, 2'b01, 400);
       put_record(3, 1, 6, 1'b0, 2'b11, 50);
       set_loops(3, 1, 2, 4, 4, 6);
-      set_enable(3, 4'b0011);
+      stopped_stream(3, 2);
+      stopped_stream(3, 3);
+      set_enable(3, 4'b1111);
 
+      // The sub-channels that stop on record 0 play nothing and leave R3 without a drop
       arm(4'b1111);
       start_pins(4'b1111);
-      if (models[0].drop || models[0].image || models[0].events.size() != 40)
-        fail("bench: loop of R3 predicted with a flag or a lost event");
-      if (!models[2].image || models[1].image || models[3].image)
-        fail("bench: image errors predicted on the wrong pins");
+      if (models[0].drop || models[0].events.size() != 40)
+        fail("bench: loop of R3 predicted with a drop or a lost event");
+      for (int p = 0; p < 4; p++)
+        if (!models[p].image)
+          fail($sformatf("bench: no image error predicted on pin %0d", p));
       finish_pins(4'b1111, 1500);
       expect_flags(model_flags(0) | model_flags(1) | model_flags(2) | model_flags(3), "loops");
       clear_flags('1);
       expect_flags('0, "loops cleared");
+
+      // The other sub-channels stop on record 0 in turn
+      stopped_stream(0, 0);
+      stopped_stream(0, 3);
+      stopped_stream(1, 1);
+      stopped_stream(1, 2);
+      stopped_stream(2, 3);
+      stopped_stream(3, 0);
+      stopped_stream(3, 1);
+      set_enable(0, 4'b1001);
+      set_enable(1, 4'b0110);
+      set_enable(2, 4'b1000);
+      set_enable(3, 4'b0011);
+      arm(4'b1111);
+      start_pins(4'b1111);
+      finish_pins(4'b1111, 600);
+      expect_flags(model_flags(0) | model_flags(1) | model_flags(2) | model_flags(3), "stops on record 0");
+      clear_flags('1);
     endtask
 
     // drops: same-cycle events in one sub-channel and across sub-channels
@@ -410,6 +470,22 @@ package barograph_runs_pkg;
       expect_flags(model_flags(0) | model_flags(1) | model_flags(2) | model_flags(3), "drops");
       clear_flags('1);
       expect_flags('0, "drops cleared");
+
+      // Same-cycle tests in every sub-channel. A same-cycle event that got through would
+      // retire late behind its partner, so the late flag must stay clear.
+      for (int p = 0; p < 4; p++) begin
+        for (int s = 0; s < 4; s++)
+          drop_stream(p, s, 10 + 3 * s);
+        set_enable(p, 4'b1111);
+      end
+      arm(4'b1111);
+      start_pins(4'b1111);
+      for (int p = 0; p < 4; p++)
+        if (!models[p].drop)
+          fail($sformatf("bench: same-cycle streams of pin %0d predicted without a drop", p));
+      finish_pins(4'b1111, 800);
+      expect_flags(model_flags(0) | model_flags(1) | model_flags(2) | model_flags(3), "same-cycle streams");
+      clear_flags('1);
     endtask
 
     // underrun: two sub-channels of one SRAM need 1.5 reads per cycle until cycle 300
@@ -464,45 +540,58 @@ package barograph_runs_pkg;
       exact_next_frame = 1'b1;
     endtask
 
+    // Pin registers of the random traffic, written again after each RST_N
+    static bit [3:0] replay_enable [4];
+    static int replay_loops [4][4][4];
+
+    static task save_registers();
+      for (int p = 0; p < 4; p++) begin
+        replay_enable[p] = models[p].enable;
+        for (int s = 0; s < 4; s++)
+          replay_loops[p][s] = '{models[p].loop_start[s], models[p].loop_end[s], models[p].loop_count[s],
+                                 models[p].stream_end[s]};
+      end
+    endtask
+
+    static task restore_registers(bit [3:0] pins);
+      for (int p = 0; p < 4; p++)
+        if (pins[p]) begin
+          set_enable(p, replay_enable[p]);
+          for (int s = 0; s < 4; s++)
+            set_loops(p, s, replay_loops[p][s][0], replay_loops[p][s][1], replay_loops[p][s][2],
+                      replay_loops[p][s][3]);
+        end
+    endtask
+
     // resets: each reset alone and together, at minimum length, in mid-traffic
     // and in each cycle of a transfer crossing between the clocks
     static task resets();
       bit [31:0] value;
-      bit [3:0] replay_enable;
-      int replay_loops [4][4];
 
-      // Random traffic
-      random_stream(0, 0, 10);
-      random_stream(0, 1, 10);
-      random_stream(2, 0, 10);
-      set_enable(0, 4'b0011);
-      set_enable(2, 4'b0001);
-      set_error_enable($urandom_range(0, 32'h1FFFF));
-      set_register(pin_config_addr(1), 32'($urandom_range(1, 15)));
-      set_register(loop_addr(3, 1, 2), 32'($urandom_range(1, 65535)));
-      put_word(1, 0, 7, 32'hA5A5_0007);
-      replay_enable = models[0].enable;
-      for (int s = 0; s < 4; s++) begin
-        replay_loops[s][0] = models[0].loop_start[s];
-        replay_loops[s][1] = models[0].loop_end[s];
-        replay_loops[s][2] = models[0].loop_count[s];
-        replay_loops[s][3] = models[0].stream_end[s];
+      // Random traffic on every sub-channel
+      for (int p = 0; p < 4; p++) begin
+        for (int s = 0; s < 4; s++)
+          random_stream(p, s, 8);
+        set_enable(p, 4'($urandom_range(1, 15)));
       end
-      arm(4'b0101);
-      start_pins(4'b0101);
+      set_error_enable($urandom_range(0, 32'h1FFFF));
+      put_word(1, 0, 300, 32'hA5A5_012C);
+      save_registers();
+      arm(4'b1111);
+      start_pins(4'b1111);
       wait_cycles(30);
 
       // RST_N alone in mid-run and mid-frame; SCLK pauses and CS_N stays low through it
-      frame_with_reset(8'h02, sram_addr(1, 0, 7), 32'h5A5A_0007, 30, 0, 80.0);
+      frame_with_reset(8'h02, sram_addr(1, 0, 300), 32'h5A5A_012C, 30, 0, 80.0);
       expect_reset_state("RST_N in a frame");
-      expect_read(pin_config_addr(1), 32'd0, "PIN_CONFIG after RST_N");
-      expect_read(loop_addr(3, 1, 2), 32'd0, "LOOP_COUNT after RST_N");
-      expect_read(sram_addr(1, 0, 7), 32'hA5A5_0007, "SRAM word of a frame cut by RST_N");
+      for (int p = 0; p < 4; p++) begin
+        expect_read(pin_config_addr(p), 32'd0, "PIN_CONFIG after RST_N");
+        expect_read(loop_addr(p, p, 3), 32'd0, "STREAM_END after RST_N");
+      end
+      expect_read(sram_addr(1, 0, 300), 32'hA5A5_012C, "SRAM word of a frame cut by RST_N");
 
       // SRAM contents survive; RST_N alone between frames, then a frame at once
-      set_enable(0, replay_enable);
-      for (int s = 0; s < 4; s++)
-        set_loops(0, s, replay_loops[s][0], replay_loops[s][1], replay_loops[s][2], replay_loops[s][3]);
+      restore_registers(4'b0001);
       arm(4'b0001);
       start_pins(4'b0001);
       wait_cycles(40);
@@ -511,11 +600,9 @@ package barograph_runs_pkg;
       expect_reset_state("RST_N between frames");
 
       // CS_N alone at 40 ns in mid-run: cut frames do nothing, the next one works
-      set_enable(0, replay_enable);
-      for (int s = 0; s < 4; s++)
-        set_loops(0, s, replay_loops[s][0], replay_loops[s][1], replay_loops[s][2], replay_loops[s][3]);
-      arm(4'b0001);
-      start_pins(4'b0001);
+      restore_registers(4'b1111);
+      arm(4'b1111);
+      start_pins(4'b1111);
       spi_frame(8'h02, ERROR_ENABLE_ADDR, 32'h0000_1234, value, 5);
       exact_next_frame = 1'b1;
       spi_frame(8'h02, ERROR_ENABLE_ADDR, 32'h0000_1234, value, 40);
@@ -527,16 +614,18 @@ package barograph_runs_pkg;
       spi_frame(8'h03, ID_ADDR, 32'd0, value, 28);
       exact_next_frame = 1'b1;
       expect_read(ID_ADDR, ID_VALUE, "read after a read cut at edge 28");
-      finish_pins(4'b0001, 1000);
-      expect_flags(model_flags(0), "replay after RST_N");
+      finish_pins(4'b1111, 1000);
+      expect_flags(model_flags(0) | model_flags(1) | model_flags(2) | model_flags(3), "replay after RST_N");
       clear_flags('1);
 
-      // Both together at minimum length in mid-run and mid-frame
-      set_enable(0, replay_enable);
-      for (int s = 0; s < 4; s++)
-        set_loops(0, s, replay_loops[s][0], replay_loops[s][1], replay_loops[s][2], replay_loops[s][3]);
-      arm(4'b0001);
-      start_pins(4'b0001);
+      // Both together at minimum length in mid-run and mid-frame, while every pin shows code
+      // 11 and fine 127 in every cycle
+      for (int p = 0; p < 4; p++) begin
+        steady_stream(p, 0, 128 * 4 + 127, 1, 400, 2'b11);
+        set_enable(p, 4'b0001);
+      end
+      arm(4'b1111);
+      start_pins(4'b1111);
       wait_cycles(20);
       frame_with_reset(8'h02, ERROR_ENABLE_ADDR, 32'h0000_4321, 50, 1, 2.0);
       expect_reset_state("RST_N with CS_N");
@@ -586,6 +675,7 @@ package barograph_runs_pkg;
     // bist: refused starts and accesses, a clean pass, SRAMs cleared
     static task bist();
       localparam int BIST_CYCLES = 40973;
+      localparam int PAIR_CYCLES = 10243;
       bit [31:0] status;
       longint begin_cycle;
       int words [3];
@@ -658,14 +748,30 @@ package barograph_runs_pkg;
           for (int w = 0; w < 1024; w++)
             models[p].set_word(m, w, 32'd0);
 
-      // A new start clears done; RST_N ends it
+      // A new start clears done. RST_N ends it 3,500 cycles into pin 1's pair, where that
+      // pair holds mostly ones, so pin 0's finished pair must still read 0 and the pairs of
+      // pins 2 and 3 must keep what was written.
+      for (int p = 2; p < 4; p++)
+        for (int m = 0; m < 2; m++)
+          put_word(p, m, 16'h200 + 16'(m * 16'h100 + p), $urandom());
       clear_flags('1);
       spi_write(COMMAND_ADDR, 32'h0000_0100);
+      begin_cycle = edge_cycle[56];
       read_status(status);
       if (status !== 32'h0000_0100)
         fail($sformatf("STATUS 0x%08h after a second start, expected busy and not done", status));
+      wait_until_cycle(begin_cycle + PAIR_CYCLES + 3500);
       pulse_reset();
       expect_reset_state("RST_N during BIST");
+      for (int m = 0; m < 2; m++) begin
+        words = '{512, $urandom_range(513, 1022), 1023};
+        foreach (words[i])
+          expect_read(sram_addr(0, m, words[i]), 32'd0, $sformatf("pin 0 SRAM %0d after RST_N in pin 1's pair", m));
+      end
+      for (int p = 2; p < 4; p++)
+        for (int m = 0; m < 2; m++)
+          expect_read(sram_addr(p, m, 16'h200 + m * 16'h100 + p), models[p].sram[m][16'h200 + m * 16'h100 + p],
+                      $sformatf("pin %0d SRAM %0d after RST_N in pin 1's pair", p, m));
     endtask
 
     // start: first events at coarse 0 and 1, a second run, START beside a running pin
@@ -728,7 +834,8 @@ package barograph_runs_pkg;
       expect_flags('0, "arbiter");
     endtask
 
-    // wrap: none records of the largest delta push a sub-channel 2^31 cycles ahead
+    // wrap: none records of the largest delta push a sub-channel 2^31 cycles ahead, and far
+    // events wait in every FIFO
     static task wrap();
       bit [31:0] status;
 
@@ -761,6 +868,40 @@ package barograph_runs_pkg;
       wait_cycles(300);
       stop_pins(4'b0001);
       expect_flags('0, "wrap after STOP");
+
+      // Far events behind near ones in every sub-channel. Each sub-channel's far event has
+      // one coarse bit from 13 to 21 above the run's length. Five values of LOOP_COUNT move it
+      // through each of the five FIFO slots to the head, where it must wait for STOP.
+      for (int p = 0; p < 4; p++) begin
+        for (int s = 0; s < 4; s++)
+          far_stream(p, s, 6 + 2 * s, 21 - (4 * p + s) % 9);
+        set_enable(p, 4'b1111);
+      end
+      for (int round = 0; round < 5; round++) begin
+        for (int p = 0; p < 4; p++)
+          for (int s = 0; s < 4; s++)
+            set_loops(p, s, 1, 1, 3 + (round + s) % 5, 2);
+        far_round(4'b1111, 2000);
+      end
+
+      // Bits 22 to 30, reached through a none record of 2^21 cycles
+      for (int p = 0; p < 4; p++)
+        for (int s = 0; s < 4; s++)
+          far_stream(p, s, 6 + 2 * s, 22 + (4 * p + s) % 9);
+      far_round(4'b1111, 4000);
+    endtask
+
+    // Plays the near events, then stops with the far ones waiting and none played
+    static task far_round(bit [3:0] pins, int arm_cycles);
+      arm(pins, arm_cycles);
+      start_pins(pins, 4000);
+      for (int p = 0; p < 4; p++)
+        if (pins[p] && models[p].complete)
+          fail($sformatf("bench: far events of pin %0d predicted inside the run", p));
+      wait_cycles(120);
+      stop_pins(pins);
+      expect_flags(model_flags(0) | model_flags(1) | model_flags(2) | model_flags(3), "far events");
+      clear_flags('1);
     endtask
 
   endclass

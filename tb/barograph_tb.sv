@@ -138,6 +138,49 @@ module barograph_tb;
     end
   endtask
 
+  // Write frame in capture mode, where the SPI logic runs on CLK. CS_N stays low across
+  // both switches of TEST_MODE, and TEST_MODE and MOSI move 2 ns after a falling CLK edge as
+  // MOSI does after SCLK in mode 0. With CLK low there, the SPI clock mux makes no edge of
+  // its own. The scan outputs replace MISO, ERROR and two code bits, so nothing is judged
+  // until the chip is back in functional mode.
+  task automatic capture_driver();
+    bit [63:0] frame_bits;
+    forever begin
+      wait (capture_pending);
+      frame_bits = {8'h02, capture_address, capture_data, 8'h00};
+      if (next_frame_ns > $realtime)
+        #(next_frame_ns - $realtime);
+      @(negedge CLK);
+      #(2.0);
+      CS_N = 1'b0;
+      MOSI = frame_bits[63];
+
+      @(negedge CLK);
+      #(2.0);
+      judging = 1'b0;
+      TEST_MODE = 1'b1;
+      for (int k = 1; k < 64; k++) begin
+        @(negedge CLK);
+        #(2.0);
+        MOSI = frame_bits[63 - k];
+      end
+
+      // Edge 64 and the crossing of the write
+      repeat (12)
+        @(negedge CLK);
+      #(2.0);
+      TEST_MODE = 1'b0;
+      @(negedge CLK);
+      #(2.0);
+      CS_N = 1'b1;
+      repeat (3)
+        @(posedge CLK);
+      judging = 1'b1;
+      next_frame_ns = $realtime + CS_HIGH_NS;
+      capture_pending = 1'b0;
+    end
+  endtask
+
   // START, launched 2 to 12 ns after an even edge and held two cycles
   task automatic start_driver();
     real rise;
@@ -263,6 +306,17 @@ module barograph_tb;
     end
   end
 
+  // RST_N clears the registered outputs without a CLK edge. FCLK is left to the checks
+  // above, because its clock gate lets a high phase in progress run to its end.
+  always @(negedge RST_N)
+    if (judging) begin
+      #(0.5);
+      if (RST_N === 1'b0 && {MISO, ERROR} !== 2'd0)
+        fail($sformatf("MISO, ERROR = %b%b 0.5 ns after RST_N fell", MISO, ERROR));
+      if (RST_N === 1'b0 && {P0_CODE, P0_FINE, P1_CODE, P1_FINE, P2_CODE, P2_FINE, P3_CODE, P3_FINE} !== 36'd0)
+        fail("an event output is not 0 0.5 ns after RST_N fell");
+    end
+
   always @(negedge CLK)
     if (error_must_hold && ERROR !== 1'b1)
       fail("ERROR fell while its flag was set in every cycle");
@@ -287,18 +341,21 @@ module barograph_tb;
 
     // About one and a half times each run's own length
     case (test_name)
-      "bist": watchdog_us = 850;
-      "resets": watchdog_us = 750;
-      "spi": watchdog_us = 750;
+      "resets": watchdog_us = 1700;
+      "spi": watchdog_us = 1300;
+      "wrap": watchdog_us = 1300;
+      "bist": watchdog_us = 1100;
+      "drops": watchdog_us = 1000;
+      "idle": watchdog_us = 700;
+      "loops": watchdog_us = 700;
       "workload": watchdog_us = 450;
-      "loops": watchdog_us = 400;
-      "drops": watchdog_us = 400;
       default: watchdog_us = 300;
     endcase
 
     fork
       clock_generator();
       spi_master();
+      capture_driver();
       start_driver();
       reset_driver();
       begin

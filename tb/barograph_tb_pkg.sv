@@ -194,6 +194,10 @@ package barograph_tb_pkg;
   real next_frame_ns = 0.0;
   bit exact_next_frame = 1'b0;
 
+  bit capture_pending = 1'b0;
+  bit [15:0] capture_address = 16'd0;
+  bit [31:0] capture_data = 32'd0;
+
   bit start_pending = 1'b0;
   bit start_odd = 1'b0;
   longint start_launch = 0;
@@ -262,6 +266,15 @@ package barograph_tb_pkg;
 
     static task spi_read(bit [15:0] address, output bit [31:0] data);
       spi_frame(8'h03, address, 32'd0, data);
+    endtask
+
+    // A write frame clocked on CLK in capture mode, TEST_MODE = 1 and SCAN_EN = 0
+    static task capture_write(bit [15:0] address, bit [31:0] data);
+      wait (!spi_pending && !capture_pending);
+      capture_address = address;
+      capture_data = data;
+      capture_pending = 1'b1;
+      wait (!capture_pending);
     endtask
 
     static task expect_read(bit [15:0] address, bit [31:0] want, string what);
@@ -374,15 +387,88 @@ package barograph_tb_pkg;
       set_loops(p, s, 0, times.size() - 1, 0, times.size() - 1);
     endtask
 
-    // Random records at no more than one read per cycle on average, with a random loop
+    // Random records with a random loop. Every delta is at least two cycles, so two such
+    // streams on one SRAM never need more than one read per cycle.
     static task random_stream(int p, int s, int records);
       int loop_start;
       int loop_end;
       loop_start = $urandom_range(0, records - 2);
       loop_end = $urandom_range(loop_start, records - 1);
       for (int i = 0; i < records; i++)
-        put_record(p, s, i, i == loop_end, 2'($urandom_range(0, 3)), $urandom_range(100, 611));
+        put_record(p, s, i, i == loop_end, 2'($urandom_range(0, 3)), $urandom_range(256, 767));
       set_loops(p, s, loop_start, loop_end, $urandom_range(0, 5), records - 1);
+    endtask
+
+    // Events 3 to 6 cycles apart with random fine residues and codes, looped from record 1.
+    // After a jump the gap may shrink by one cycle.
+    static task random_gap_stream(int p, int s, int first_cycle, int events, int passes);
+      int previous;
+      int next;
+      previous = 0;
+      next = 128 * first_cycle + $urandom_range(0, 127);
+      for (int i = 0; i < events; i++) begin
+        put_record(p, s, i, i == events - 1, random_code(), next - previous);
+        previous = next;
+        next = 128 * (previous / 128 + $urandom_range(3, 6)) + $urandom_range(0, 127);
+      end
+      set_loops(p, s, 1, events - 1, passes - 1, events - 1);
+    endtask
+
+    // Same-cycle tests, looped three times: an event, a second one in its cycle (dropped),
+    // one 2^m/128 cycles later whose low byte alone would still fit the first cycle, a none
+    // record and an event that stay in that cycle (dropped), and an event at the first fine
+    // residue 12 to 16 cycles on
+    static task drop_stream(int p, int s, int first_cycle);
+      int fine;
+      int room;
+      int deltas [6];
+      fine = $urandom_range(0, 100);
+      room = 128 - fine;
+      deltas[0] = 128 * first_cycle + fine;
+      deltas[1] = $urandom_range(0, room - 4);
+      room -= deltas[1];
+      deltas[2] = $urandom_range(0, room - 3);
+      room -= deltas[2];
+      deltas[2] += 1 << $urandom_range(8, 12);
+      deltas[3] = $urandom_range(0, room - 2);
+      deltas[4] = $urandom_range(0, room - 1 - deltas[3]);
+      deltas[5] = 128 * $urandom_range(12, 16) - (128 - room) - deltas[3] - deltas[4] + fine;
+      foreach (deltas[i])
+        put_record(p, s, i, i == 5, (i == 3) ? 2'b00 : random_code(), deltas[i]);
+      set_loops(p, s, 1, 5, 2, 5);
+    endtask
+
+    // A stray marker on record 0 stops the sub-channel at once. The walk behind it would
+    // read about 200,000 records, so a reader that went on would hold its pin RUNNING.
+    static task stopped_stream(int p, int s);
+      for (int i = 0; i < 3; i++)
+        put_record(p, s, i, i != 1, random_code(), 128 * $urandom_range(1, 9));
+      set_loops(p, s, 0, 2, 65535, 2);
+    endtask
+
+    // Near events from records 0 and 1 (record 1 repeated by LOOP_COUNT), then an event about
+    // 2^high_bit cycles later, which is the only bit of its coarse time above the run's length.
+    // Above bit 21 record 1 is a none record of 2^21 cycles instead, repeated to reach it.
+    static task far_stream(int p, int s, int first_cycle, int high_bit);
+      longint near_time;
+      longint far_time;
+      int step;
+      int repeats;
+      near_time = 128 * first_cycle + $urandom_range(0, 127);
+      put_record(p, s, 0, 1'b0, random_code(), near_time);
+      if (high_bit <= 21) begin
+        step = 128 * 4 + $urandom_range(0, 127) - 64;
+        put_record(p, s, 1, 1'b1, random_code(), step);
+        put_record(p, s, 2, 1'b0, random_code(), 128 * ((1 << high_bit) + 20) + $urandom_range(0, 127) - 64);
+        set_loops(p, s, 1, 1, 3, 2);
+      end else begin
+        step = 1 << 28;
+        far_time = 128 * ((64'd1 << high_bit) + near_time / 128 + 20) + $urandom_range(0, 127);
+        repeats = int'((far_time - near_time) / step) - 1;
+        put_record(p, s, 1, 1'b1, 2'b00, step);
+        put_record(p, s, 2, 1'b0, random_code(), int'(far_time - near_time - longint'(repeats + 1) * step));
+        set_loops(p, s, 1, 1, repeats, 2);
+      end
     endtask
 
     // Pin state
