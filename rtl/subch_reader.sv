@@ -37,8 +37,6 @@ module subch_reader #(
 );
 
   localparam logic [COUNT_W-1:0] ALL_CREDITS = COUNT_W'(DEPTH);
-  localparam logic [32:0] PAUSE_FROM = 33'h0_7FFF_FFFF;
-  localparam logic [32:0] PAUSE_TO = 33'h0_FFFF_FFFF;
 
   logic [15:0]        jumps;
   logic [COUNT_W-1:0] credits;
@@ -47,7 +45,7 @@ module subch_reader #(
   logic [32:0]        lead;
   logic               jump;
 
-  assign lead = running_coarse - next_cycle;
+  assign lead = running_coarse - next_cycle + 33'd1;
   assign marker = (index == loop_end);
   assign jump = marker & (jumps != '0);
   assign request = active & ~done & ~stopped & ~paused & (credits != '0);
@@ -86,14 +84,15 @@ module subch_reader #(
   end
 
   // Pause while the running time leads the counter by 2^31 to 2^32 cycles.
-  // The lead is taken from the counter plus one, so both limits are one lower.
+  // The lead adds back the one that next_cycle is ahead, so the range is a
+  // test of its two top bits and no magnitude compare sits on the path.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       paused <= 1'b0;
     end else if (flush) begin
       paused <= 1'b0;
     end else begin
-      paused <= (lead >= PAUSE_FROM) & (lead < PAUSE_TO);
+      paused <= ~lead[32] & lead[31];
     end
   end
 

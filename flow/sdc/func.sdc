@@ -1,0 +1,3 @@
+# Mode func
+set sdc_mode func
+source [file join [file dirname [info script]] barograph.sdc]
