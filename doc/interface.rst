@@ -39,7 +39,7 @@ Ports
      - SPI data in, sampled on the rising edge
    * - ``MISO``
      - out
-     - valid 14 ns after the rising ``SCLK`` edge that launches it
+     - launched on a rising ``SCLK`` edge and valid 14 ns before the next one
      - SPI data out
    * - ``ERROR``
      - out
