@@ -1,0 +1,46 @@
+Runs
+====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Std-cell area (mm2)
+   * - synthesis, ``SUBCH_PER_PIN`` 3, 4 and 5 (synth_size.rst)
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 0.612 at 4
+   * - placement, ties after regions (place.rst)
+     - placement
+     - -0.389
+     - -1.167
+     - -0.548
+     - 0
+     -
+     - 0.638
+   * - placement, ties first (place.rst)
+     - placement
+     - -0.183
+     - -0.685
+     - -0.548
+     - 0
+     -
+     - 0.638
+   * - placement, pause test on two bits (place.rst)
+     - placement
+     - -0.129
+     - -0.328
+     - -0.548
+     - 0
+     -
+     - 0.635
