@@ -221,6 +221,48 @@ Resets
 
 ``RST_N`` clears every register asynchronously. ``reset_sync`` is one register that releases the core's reset on the ``CLK`` edge after ``RST_N`` rises, and the reset tree has a full cycle from it. ``spi_slave`` takes ``RST_N`` straight from its pad instead, for its held words, its request toggle and its frame state. Its frame reset is asserted while ``RST_N`` is low or ``CS_N`` is high. Taken from the core reset, it would start asserted in a simulation that starts the release register at 0, and with ``CS_N`` idle high it would never fall, so the frame state would keep its random start value. ``RST_N`` itself is driven from the start, so its first falling edge clears the frame. The ``SCLK`` side needs no release register, because no frame may start within 40 ns of the release. ``CS_N`` high clears the SPI frame state asynchronously, but not while ``TEST_MODE`` is 1, when ``CS_N`` carries scan data (design review finding R4).
 
+Floorplan
+---------
+
+The die is 3300 x 2114 um. The pad ring sits 140 um inside the die edge, which leaves room for the seal ring and the bond pads, and the kit's pads are 180 um deep. The core starts 35 um inside the pads, so it is the die less 355 um on every side: 2590 x 1402 um. The keep-out for the process and temperature monitor is a square of a fifth of the core height (280 um) in the core's northeast corner, with a hard placement blockage and routing blockages on Metal1 to Metal5.
+
+The core is sized from the first synthesis. The standard cells take 0.728 mm2 after the scan swap and the eight SRAMs 1.122 mm2 (416.64 x 336.46 um each), so 52% utilization asks for 3.56 mm2 of core less the keep-out. The core above, less its keep-out, gives 3.55 mm2.
+
+The core is five bands from south to north:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band
+     - Height
+     - Contents
+   * - south
+     - 230 um
+     - pins 0 (west) and 1 (east), output stages against the pads, read-data registers against the SRAM pins
+   * - south SRAM row
+     - 336 um
+     - four SRAMs in R0, pins facing down to the south band, each pin's pair side by side with a 60 um channel for its control bus
+   * - middle
+     - the rest
+     - SPI, ``START`` capture, reset release, ``chip_regs``, the BIST controller and the clock trunk, near the west pads
+   * - north SRAM row
+     - 336 um
+     - four SRAMs mirrored (MX), pins facing up, wholly west of the keep-out
+   * - north
+     - 255 um
+     - pins 2 (west) and 3 (east), west of the keep-out
+
+Each band's height comes from its logic. One pin takes 0.176 mm2 after the scan swap, which fills 60% of a south region of 1295 x 226 um (the south pins share the core width) or of a north region of 1155 x 254 um (the north pins share the width west of the keep-out). These round to the 230 and 255 um bands. Every pin's logic is held in its own region, so that its SRAMs, registers and pads stay together, and the middle band keeps the shared units. The middle band is nearly empty (about 0.5 mm2), which is the cost of bands near 60% in a core at 52% overall, and it gives the clock trunk and the routing between the rows room.
+
+The pad order is in the integration notes. Event outputs of pins 0 and 1 leave on the south edge with ``FCLK_S`` between them, and those of pins 2 and 3 on the north edge with ``FCLK_N``. The west edge carries the clock, reset, SPI, ``START``, the error flag and the test pins, with ``CLK`` in the middle.
+
+Power
+-----
+
+A core ring on TopMetal1 and TopMetal2 is fed by the ten core supply pads, five ``VDD`` and five ``VSS``, with core supply pads on every edge. Metal1 follow-pins connect to TopMetal1 straps, which TopMetal2 straps cross. Over each SRAM, Metal5 straps cross the macro's Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins and connect up to TopMetal1. Signals stay on Metal1 to Metal5.
+
+The static drop limit is 2% at 1.25 times full-load power. Drop scales with current, so the limit at full load is 2% / 1.25 = 1.6%, and sign-off feeds each rail only at its pads. Full load is every pin at one event per cycle with its SRAMs reading (the bench's ``workload`` run). With all pins ARMED every pin gate is off and the SRAMs are disabled, so only the trunk, ``start_ctrl`` and the crossing logic switch, and standard-cell power must stay at most 15% of full load. With one pin running and the other three IDLE it must stay at most 40%.
+
 Modes
 -----
 
