@@ -1,0 +1,102 @@
+# Project checks of targets that the sign-off command does not measure
+#
+# The checks judge the final database and netlist once they exist, or when
+# make signoff asks for them, and the synthesized netlist and the placed
+# database before that. CHECK_ON=final or CHECK_ON=early chooses by hand.
+
+BUILD ?= build
+FLOW_DIR ?= $(BUILD)/flow
+FINAL ?= $(FLOW_DIR)/final/barograph_chip
+CHECK_DIR ?= $(BUILD)/checks
+OPENROAD ?= openroad -no_init -exit
+PYTHON ?= python3
+
+CHECK_ON ?= $(if $(filter signoff,$(MAKECMDGOALS))$(wildcard $(FINAL).odb),final,early)
+ifeq ($(CHECK_ON),final)
+GATING_DESIGN ?= $(FINAL).odb
+XPROP_NETLIST ?= $(FINAL).v
+POWER_ODB ?= $(FINAL).odb
+POWER_SPEF ?= $(FINAL)_typ.spef
+else
+GATING_DESIGN ?= $(FLOW_DIR)/synth/barograph_chip.v
+XPROP_NETLIST ?= $(FLOW_DIR)/synth/barograph_chip.v
+POWER_ODB ?= $(FLOW_DIR)/3_place.odb
+POWER_SPEF ?=
+endif
+
+BENCH_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+POWER_WORK := $(CHECK_DIR)/power/$(CHECK_ON)
+
+.PHONY: checks check-gating check-xprop check-power
+.PHONY: test-checks test-check-gating-fails test-check-xprop-fails test-check-power-fails
+checks: check-gating check-xprop check-power
+test-checks: test-check-gating-fails test-check-xprop-fails test-check-power-fails
+PROJECT_CHECKS += checks test-checks
+
+$(CHECK_DIR) $(CHECK_DIR)/tests $(CHECK_DIR)/power:
+	mkdir -p $@
+
+# Clock-gated flop share: of the flops clocked from CLK, the share behind at
+# least one clock gate, which must be at least 92%. The SPI flops behind the
+# SCLK leg of the SPI clock mux are left out.
+check-gating: $(GATING_DESIGN) | $(CHECK_DIR)
+	@echo "check-gating on $(GATING_DESIGN)"
+	if ! GATING_NETLIST=$(GATING_DESIGN) $(OPENROAD) scripts/gated_flops.tcl > $(CHECK_DIR)/gating.log 2>&1; then \
+	  grep -E '^(GATING|FIGURE)' $(CHECK_DIR)/gating.log || tail -5 $(CHECK_DIR)/gating.log; exit 1; fi
+	grep -E '^(GATING|FIGURE)' $(CHECK_DIR)/gating.log
+
+# A stand-in netlist with one gated flop in five and a divided clock must fail
+test-check-gating-fails: | $(CHECK_DIR)/tests
+	if GATING_NETLIST=tests/cases/gating_ungated_netlist.v $(OPENROAD) scripts/gated_flops.tcl \
+	     > $(CHECK_DIR)/tests/gating.log 2>&1; then \
+	  echo "gated_flops.tcl passed tests/cases/gating_ungated_netlist.v"; exit 1; fi
+	grep -E '^(GATING FAIL|FIGURE)' $(CHECK_DIR)/tests/gating.log
+	grep -q '^FIGURE gated_flop_pct 20.00' $(CHECK_DIR)/tests/gating.log
+	grep -q '^GATING FAIL u_divided has no clock from CLK or the SPI clock mux' $(CHECK_DIR)/tests/gating.log
+
+# Four-state reset in Icarus, on the RTL and on a netlist: from an unknown
+# state, RST_N low for two cycles, then SPI reads of ID, STATUS, FLAGS and
+# ERROR_ENABLE. No output, register, clock gate or macro input may be unknown.
+check-xprop: $(XPROP_NETLIST) | $(CHECK_DIR)
+	$(PYTHON) scripts/xprop_check.py --rtl --work $(CHECK_DIR)/xprop/rtl
+	$(PYTHON) scripts/xprop_check.py --netlist $(XPROP_NETLIST) --work $(CHECK_DIR)/xprop/netlist
+
+# A netlist whose ERROR register has no reset, and RTL whose frame-phase bit
+# lost its reset, must both fail
+test-check-xprop-fails: | $(CHECK_DIR)/tests
+	if $(PYTHON) scripts/xprop_check.py --netlist tests/cases/xprop_unreset_netlist.v \
+	     --work $(CHECK_DIR)/tests/xprop_unreset > $(CHECK_DIR)/tests/xprop_unreset.log 2>&1; then \
+	  echo "xprop_check.py passed tests/cases/xprop_unreset_netlist.v"; exit 1; fi
+	grep -m 3 -E 'XPROP( FAIL| unknown|_CHECK)' $(CHECK_DIR)/tests/xprop_unreset.log
+	grep -q 'XPROP FAIL unknown output' $(CHECK_DIR)/tests/xprop_unreset.log
+	grep -q 'XPROP unknown after reset: .*u_error_reg.Q' $(CHECK_DIR)/tests/xprop_unreset.log
+	if $(PYTHON) scripts/xprop_check.py --rtl --patch tests/cases/xprop_lost_reset.patch \
+	     --work $(CHECK_DIR)/tests/xprop_lost_reset > $(CHECK_DIR)/tests/xprop_lost_reset.log 2>&1; then \
+	  echo "xprop_check.py passed the RTL with tests/cases/xprop_lost_reset.patch"; exit 1; fi
+	grep -E 'XPROP( unknown|_CHECK)' $(CHECK_DIR)/tests/xprop_lost_reset.log
+	grep -q 'XPROP unknown after reset: .*u_start_ctrl.even_edge' $(CHECK_DIR)/tests/xprop_lost_reset.log
+
+# Power ratios: standard-cell power with all pins armed (run idle) at most 15%,
+# and with one pin running (run one_pin) at most 40%, of full load (run
+# workload), each over its window, from gate-level activity of the database.
+$(POWER_WORK)/activity.done: $(POWER_ODB) scripts/power_activity.py scripts/power_cells.sv scripts/power_tb.sv \
+    $(BENCH_FILES) | $(CHECK_DIR)/power
+	rm -f $@
+	$(PYTHON) scripts/power_activity.py --odb $(POWER_ODB) --work $(POWER_WORK)
+	touch $@
+
+check-power: $(POWER_WORK)/activity.done $(POWER_SPEF)
+	@echo "check-power on $(POWER_ODB)$(if $(POWER_SPEF), with $(POWER_SPEF), with parasitics estimated from placement)"
+	if ! POWER_ODB=$(POWER_ODB) POWER_SPEF=$(POWER_SPEF) POWER_ACTIVITY=$(POWER_WORK) \
+	     $(OPENROAD) scripts/power_ratios.tcl > $(POWER_WORK)/ratios.log 2>&1; then \
+	  grep -E '^(POWER|FIGURE)' $(POWER_WORK)/ratios.log || tail -5 $(POWER_WORK)/ratios.log; exit 1; fi
+	grep -E '^(POWER|FIGURE)' $(POWER_WORK)/ratios.log
+
+# The all-armed figure taken from the full-load activity must fail
+test-check-power-fails: $(POWER_WORK)/activity.done $(POWER_SPEF) | $(CHECK_DIR)/tests
+	if POWER_ODB=$(POWER_ODB) POWER_SPEF=$(POWER_SPEF) POWER_ACTIVITY=$(POWER_WORK) \
+	     POWER_SETTINGS=tests/cases/power_armed_full_load.tcl \
+	     $(OPENROAD) scripts/power_ratios.tcl > $(CHECK_DIR)/tests/power.log 2>&1; then \
+	  echo "power_ratios.tcl passed tests/cases/power_armed_full_load.tcl"; exit 1; fi
+	grep -E '^(POWER FAIL|FIGURE)' $(CHECK_DIR)/tests/power.log
+	grep -q '^POWER FAIL armed standard-cell power is 100.00% of full load' $(CHECK_DIR)/tests/power.log
