@@ -22,7 +22,7 @@ COMMON := flow/settings.tcl flow/views.tcl
 export FLOW_DIR SDC_FILE TIMING_DRIVEN
 export QT_QPA_PLATFORM := offscreen
 
-.PHONY: all synth floorplan scan pdn place flow check-floorplan test-check-floorplan test-mode-check ci-flow clean-flow FORCE
+.PHONY: all synth floorplan scan pdn global_place stitch place flow check-floorplan test-check-floorplan test-mode-check ci-flow clean-flow FORCE
 all: flow
 
 $(FLOW_DIR) $(FLOW_DIR)/synth $(FLOW_DIR)/logs $(FLOW_DIR)/reports:
@@ -62,10 +62,23 @@ $(FLOW_DIR)/2_3_pdn.odb: $(FLOW_DIR)/pdn.stamp
 	  || { tail -20 $(FLOW_DIR)/logs/2_3_pdn.log; exit 1; }
 pdn: $(FLOW_DIR)/2_3_pdn.odb
 
-# Placement, then its reports and the constraint checks of every mode
-$(eval $(call stamp,place,$(FLOW_DIR)/2_3_pdn.odb flow/place.tcl $(SDC_FILES) $(COMMON)))
+# Global placement, scan stitching in placement order, then repair and legalization
+$(eval $(call stamp,global_place,$(FLOW_DIR)/2_3_pdn.odb flow/global_place.tcl $(SDC_FILES) $(COMMON)))
+$(FLOW_DIR)/3_1_global_place.odb: $(FLOW_DIR)/global_place.stamp
+	INPUT_ODB=$(FLOW_DIR)/2_3_pdn.odb $(OPENROAD) flow/global_place.tcl > $(FLOW_DIR)/logs/3_1_global_place.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/logs/3_1_global_place.log; exit 1; }
+global_place: $(FLOW_DIR)/3_1_global_place.odb
+
+$(eval $(call stamp,stitch,$(FLOW_DIR)/3_1_global_place.odb flow/stitch.tcl $(COMMON)))
+$(FLOW_DIR)/3_2_stitch.odb: $(FLOW_DIR)/stitch.stamp | $(FLOW_DIR)/reports
+	INPUT_ODB=$(FLOW_DIR)/3_1_global_place.odb $(OPENROAD) flow/stitch.tcl > $(FLOW_DIR)/logs/3_2_stitch.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/logs/3_2_stitch.log; exit 1; }
+	@grep '^SCAN' $(FLOW_DIR)/logs/3_2_stitch.log
+stitch: $(FLOW_DIR)/3_2_stitch.odb
+
+$(eval $(call stamp,place,$(FLOW_DIR)/3_2_stitch.odb flow/place.tcl $(SDC_FILES) $(COMMON)))
 $(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/place.stamp
-	INPUT_ODB=$(FLOW_DIR)/2_3_pdn.odb $(OPENROAD) flow/place.tcl > $(FLOW_DIR)/logs/3_place.log 2>&1 \
+	INPUT_ODB=$(FLOW_DIR)/3_2_stitch.odb $(OPENROAD) flow/place.tcl > $(FLOW_DIR)/logs/3_place.log 2>&1 \
 	  || { tail -20 $(FLOW_DIR)/logs/3_place.log; exit 1; }
 
 $(eval $(call stamp,place_checks,$(FLOW_DIR)/3_place.odb flow/place_report.tcl flow/mode_check.tcl $(SDC_FILES) $(COMMON)))
@@ -80,6 +93,131 @@ $(FLOW_DIR)/reports/3_place.done: $(FLOW_DIR)/place_checks.stamp | $(FLOW_DIR)/r
 	touch $@
 place: $(FLOW_DIR)/reports/3_place.done
 flow: place
+
+# Clock tree and its repair, then the event output window: delay cells at the
+# fast corner, and a report at the slow and typical corners
+$(eval $(call stamp,cts,$(FLOW_DIR)/3_place.odb flow/cts.tcl $(SDC_FILES) $(COMMON)))
+$(FLOW_DIR)/4_1_cts.odb: $(FLOW_DIR)/cts.stamp
+	INPUT_ODB=$(FLOW_DIR)/3_place.odb $(OPENROAD) flow/cts.tcl > $(FLOW_DIR)/logs/4_1_cts.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/logs/4_1_cts.log; exit 1; }
+	@grep -E '^(CLOCK|SRAM)' $(FLOW_DIR)/logs/4_1_cts.log
+
+$(eval $(call stamp,window,$(FLOW_DIR)/4_1_cts.odb flow/window.tcl $(SDC_FILES) $(COMMON)))
+$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/window.stamp
+	CORNER=fast INPUT_ODB=$(FLOW_DIR)/4_1_cts.odb OUTPUT_ODB=$@ $(OPENROAD) flow/window.tcl \
+	  > $(FLOW_DIR)/logs/4_2_window_fast.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/4_2_window_fast.log; exit 1; }
+	for corner in slow typ; do \
+	  CORNER=$$corner INPUT_ODB=$@ $(OPENROAD) flow/window.tcl > $(FLOW_DIR)/logs/4_2_window_$$corner.log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/logs/4_2_window_$$corner.log; exit 1; }; \
+	done
+	@grep -h '^WINDOW' $(FLOW_DIR)/logs/4_2_window_*.log
+cts: $(FLOW_DIR)/4_cts.odb
+
+# Global routing with antennas and fill cells, then detailed routing
+$(eval $(call stamp,grt,$(FLOW_DIR)/4_cts.odb flow/global_route.tcl $(SDC_FILES) $(COMMON)))
+$(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/grt.stamp
+	INPUT_ODB=$(FLOW_DIR)/4_cts.odb $(OPENROAD) flow/global_route.tcl > $(FLOW_DIR)/logs/5_1_grt.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/logs/5_1_grt.log; exit 1; }
+grt: $(FLOW_DIR)/5_1_grt.odb
+
+$(eval $(call stamp,route,$(FLOW_DIR)/5_1_grt.odb flow/detail_route.tcl $(COMMON)))
+$(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/route.stamp
+	INPUT_ODB=$(FLOW_DIR)/5_1_grt.odb $(OPENROAD) flow/detail_route.tcl > $(FLOW_DIR)/logs/5_2_route.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/logs/5_2_route.log; exit 1; }
+route: $(FLOW_DIR)/5_route.odb
+
+# ECO on the routed database: its parasitics, then one session each for the
+# event output window, the port registers' clock, hold in the test modes and
+# the functional repairs, which also routes and writes the final database,
+# DEF and netlist
+FINAL := $(FLOW_DIR)/final/barograph_chip
+ECO_DIR := $(FLOW_DIR)/eco
+$(eval $(call stamp,eco,$(FLOW_DIR)/5_route.odb $(wildcard flow/eco/*.tcl) flow/handoff.tcl $(SDC_FILES) $(COMMON)))
+$(FINAL).odb: $(FLOW_DIR)/eco.stamp
+	mkdir -p $(ECO_DIR) $(FLOW_DIR)/final
+	for corner in slow fast; do \
+	  VIEW=spef CORNER=$$corner INPUT_ODB=$(FLOW_DIR)/5_route.odb SPEF=$(ECO_DIR)/5_route_$$corner.spef \
+	    $(OPENROAD) flow/handoff.tcl > $(FLOW_DIR)/logs/6_0_spef_$$corner.log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/logs/6_0_spef_$$corner.log; exit 1; }; \
+	done
+	INPUT_ODB=$(FLOW_DIR)/5_route.odb OUTPUT_ODB=$(ECO_DIR)/6_1_window.odb $(OPENROAD) flow/eco/window.tcl \
+	  > $(FLOW_DIR)/logs/6_1_window.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/6_1_window.log; exit 1; }
+	INPUT_ODB=$(ECO_DIR)/6_1_window.odb OUTPUT_ODB=$(ECO_DIR)/6_2_clock.odb $(OPENROAD) flow/eco/clock.tcl \
+	  > $(FLOW_DIR)/logs/6_2_clock.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/6_2_clock.log; exit 1; }
+	MODE=shift INPUT_ODB=$(ECO_DIR)/6_2_clock.odb OUTPUT_ODB=$(ECO_DIR)/6_3_shift.odb $(OPENROAD) flow/eco/test_hold.tcl \
+	  > $(FLOW_DIR)/logs/6_3_shift.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/6_3_shift.log; exit 1; }
+	MODE=capture INPUT_ODB=$(ECO_DIR)/6_3_shift.odb OUTPUT_ODB=$(ECO_DIR)/6_4_capture.odb $(OPENROAD) flow/eco/test_hold.tcl \
+	  > $(FLOW_DIR)/logs/6_4_capture.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/6_4_capture.log; exit 1; }
+	INPUT_ODB=$(ECO_DIR)/6_4_capture.odb $(OPENROAD) flow/eco/eco.tcl > $(FLOW_DIR)/logs/6_5_eco.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/logs/6_5_eco.log; exit 1; }
+	@grep -h -E '^(WINDOW|CLOCK .* delay cells at|ECO)' $(FLOW_DIR)/logs/6_[1-5]_*.log
+$(FINAL).v $(FINAL).def: $(FINAL).odb
+eco: $(FINAL).odb
+netlist: $(FINAL).v
+
+# GDS: the kit's cell layouts and seal ring merged with the final DEF, then fill
+KLAYOUT ?= klayout
+KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+KLAYOUT_RUN := PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) $(KLAYOUT) -n sg13g2 -zz
+settings = $(shell echo 'source flow/settings.tcl; puts [join [list $(1)]]' | tclsh)
+# The seal ring cell's width runs along y, so it gets the die's height
+$(FLOW_DIR)/final/sealring.gds: flow/settings.tcl
+	$(KLAYOUT_RUN) -r $(KIT_KLAYOUT)/tech/scripts/sealring.py -rd width=$(call settings,$$die_height) \
+	  -rd height=$(call settings,$$die_width) -rd output=$@ > $(FLOW_DIR)/logs/6_sealring.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/logs/6_sealring.log; exit 1; }
+$(FLOW_DIR)/final/merged.gds: $(FINAL).def $(FLOW_DIR)/final/sealring.gds flow/gds.py
+	$(KLAYOUT_RUN) -rd def_file=$(FINAL).def -rd seal=$(FLOW_DIR)/final/sealring.gds -rd output=$@ \
+	  -rd layer_map=$(call settings,$$layer_map) -rd lefs="$(call settings,$$tech_lef {*}$$cell_lefs)" \
+	  -rd cells="$(call settings,{*}$$cell_gds)" -r flow/gds.py > $(FLOW_DIR)/logs/6_gds.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/logs/6_gds.log; exit 1; }
+$(FINAL).gds: $(FLOW_DIR)/final/merged.gds flow/fill.py
+	$(KLAYOUT_RUN) -rd output=$@ -r flow/fill.py $< > $(FLOW_DIR)/logs/6_fill.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/logs/6_fill.log; exit 1; }
+	@grep '^density' $(FLOW_DIR)/logs/6_fill.log
+gds: $(FINAL).gds
+
+# Hand-off views, one session a view and corner
+CORNERS := slow typ fast
+MODES := func bist shift capture
+$(FINAL).lef: $(FINAL).odb flow/handoff.tcl
+	VIEW=lef $(OPENROAD) flow/handoff.tcl > $(FLOW_DIR)/logs/7_lef.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/7_lef.log; exit 1; }
+$(FINAL)_%.spef: $(FINAL).odb flow/handoff.tcl
+	VIEW=spef CORNER=$* $(OPENROAD) flow/handoff.tcl > $(FLOW_DIR)/logs/7_spef_$*.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/logs/7_spef_$*.log; exit 1; }
+$(FINAL)_%.lib: $(FINAL)_%.spef $(SDC_FILES)
+	VIEW=lib CORNER=$* $(OPENROAD) flow/handoff.tcl > $(FLOW_DIR)/logs/7_lib_$*.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/logs/7_lib_$*.log; exit 1; }
+$(FLOW_DIR)/final/sdc.done: $(FINAL).odb $(SDC_FILES) flow/handoff.tcl
+	for mode in $(MODES); do \
+	  VIEW=sdc MODE=$$mode $(OPENROAD) flow/handoff.tcl > $(FLOW_DIR)/logs/7_sdc_$$mode.log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/logs/7_sdc_$$mode.log; exit 1; }; \
+	done
+	touch $@
+lef: $(FINAL).lef
+spef: $(foreach corner,$(CORNERS),$(FINAL)_$(corner).spef)
+lib: $(foreach corner,$(CORNERS),$(FINAL)_$(corner).lib)
+sdc: $(FLOW_DIR)/final/sdc.done
+views: gds lef lib netlist spef sdc
+
+# Picture of the routed chip for the run records
+image: $(FINAL).odb
+	RESOLUTION=3.0 IMAGE=$(FLOW_DIR)/final/barograph_routed.png $(OPENROAD) flow/image.tcl > $(FLOW_DIR)/logs/7_image.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/logs/7_image.log; exit 1; }
+.PHONY: image
+
+# Scan shift simulation of the final netlist through every chain, and the same
+# simulation on a copy with one chain cut, which must fail
+scan-shift: $(FINAL).v
+	scripts/scan_shift.sh $(FINAL).v $(FLOW_DIR)/reports/scan_chains.txt $(FLOW_DIR)/scan_shift
+test-scan-shift: $(FINAL).v
+	mkdir -p $(FLOW_DIR)/tests
+	python3 tests/cases/scan_cut_link.py $(FINAL).v $(FLOW_DIR)/reports/scan_chains.txt 1 $(FLOW_DIR)/tests/scan_cut.v
+	if scripts/scan_shift.sh $(FLOW_DIR)/tests/scan_cut.v $(FLOW_DIR)/reports/scan_chains.txt $(FLOW_DIR)/tests/scan_shift \
+	     > $(FLOW_DIR)/tests/scan_cut.log 2>&1; then \
+	  echo "scan_shift passed a netlist with a cut chain"; exit 1; fi
+	grep -E '^(chain|SCAN_SHIFT)' $(FLOW_DIR)/tests/scan_cut.log
+.PHONY: scan-shift test-scan-shift
+.PHONY: cts grt route eco netlist gds lef spef lib sdc views
 
 # Floorplan and scan targets on the placed database
 check-floorplan: $(FLOW_DIR)/reports/3_place.done
@@ -119,7 +257,7 @@ SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/barograph.toml
 
 ci-function:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_function
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_function
 
 ci-early: place
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_place.odb --out $(BUILD)/signoff/ci_early
@@ -127,3 +265,15 @@ ci-early: place
 # What CI runs: the README's test command
 ci: ci-function ci-flow ci-early
 .PHONY: ci ci-function ci-early
+
+# Sign-off from a clean checkout: every stage, the hand-off views, the sign-off
+# command on the whole level and the project's own checks. scripts/checks.mk
+# adds its checks to PROJECT_CHECKS. Run it with make -k, so that one failing
+# check does not hide the others.
+PROJECT_CHECKS := check-floorplan scan-shift test-scan-shift
+-include scripts/checks.mk
+SIGNOFF_OUT ?= $(FLOW_DIR)/signoff_full
+signoff-run: views
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)
+signoff: signoff-run $(PROJECT_CHECKS)
+.PHONY: signoff signoff-run

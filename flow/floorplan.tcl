@@ -94,6 +94,7 @@ foreach inst [$block getInsts] {
   }
 }
 place_bondpad -bond $bond_pad -offset [list 5.0 -70.0] $pad_cells
+ports_on_signal_layers
 remove_io_rows
 
 # Keep-out and pin regions. South pins split the core width, north pins the

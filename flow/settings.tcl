@@ -14,10 +14,21 @@ set cell_lefs [list \
   $kit_platform/lef/bondpad_70x70.lef \
   $kit_ref/sg13g2_sram/lef/$sram_cell.lef]
 
+set cell_gds [list \
+  $kit_ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+  $kit_ref/sg13g2_io/gds/sg13g2_io.gds \
+  $kit_platform/gds/bondpad_70x70.gds \
+  $kit_ref/sg13g2_sram/gds/$sram_cell.gds]
+set layer_map $kit_platform/sg13g2.map
+
 set corner_libs(slow) [list \
   $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $kit_ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
   $kit_ref/sg13g2_sram/lib/${sram_cell}_slow_1p08V_125C.lib]
+set corner_libs(typ) [list \
+  $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $kit_ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+  $kit_ref/sg13g2_sram/lib/${sram_cell}_typ_1p20V_25C.lib]
 set corner_libs(fast) [list \
   $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $kit_ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
@@ -83,9 +94,24 @@ set keepout_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 set target_utilization 52.0
 set utilization_tolerance 3.0
 
-# Routing
-set signal_layers {Metal1 Metal5}
-set global_route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# Threads for every OpenROAD stage
+set threads 8
+
+# Scan
+set scan_flop_map {sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2}
+set scan_chains 4
+set scan_in_ports {MOSI CS_N SCLK START}
+set scan_out_ports {MISO ERROR P0_CODE[0] P2_CODE[0]}
+
+# Stitching. Chain i enters on scan-in port i and ends in the pin region listed
+# for it. The SPI clock domain is split between the chains that enter on the SPI
+# pads, and the other shared flops go to the chains nearest to them.
+set scan_chain_regions {pin1 pin3 pin0 pin2}
+set scan_spi_chains {0 1}
+set scan_lockup_cell sg13g2_dllrq_1
+set scan_strip_width 16.0
+set sync_first_stages {*_sync.meta*}
 
 # Power grid
 set ring_width 10.0
@@ -98,12 +124,42 @@ set sram_strap_pitch 20.0
 
 # Placement
 set place_density 0.62
-set threads 8
 set setup_margin 0.05
+set hold_margin 0.05
 
-# Scan
-set scan_flop_map {sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
-  sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2}
-set scan_chains 4
-set scan_in_ports {MOSI CS_N SCLK START}
-set scan_out_ports {MISO ERROR P0_CODE[0] P2_CODE[0]}
+# Clock tree. Sink clusters and the buffer spacing on the way to them stay
+# within the kit's fanout limit of 8. The SRAM clock pins lead the registers of
+# their pin by sram_clock_lead (ns at the slow corner), for the macro's input hold.
+set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer sg13g2_buf_16
+set cts_cluster_size 8
+set cts_cluster_diameter 60
+set cts_buffer_distance 100
+set sram_clock_buffer sg13g2_buf_4
+set sram_clock_lead 0.5
+
+# Latency balancing after the tree: delay cells with their delay (ns at the
+# slow corner), the spread left alone, and how far below the latest branch the
+# target lies
+set clock_delay_cells {sg13g2_dlygate4sd1_1 0.40 sg13g2_buf_2 0.15}
+set sram_trim_cells {sg13g2_buf_2 0.15}
+set clock_balance_tolerance 0.06
+set clock_balance_margin 0.10
+
+# Event output window. Data less FCLK at the pads must stay within 0.55 to
+# 5.2 ns. Falling data at the fast corner binds hold and gets this much to spare.
+set window_hold_target 0.15
+set window_delay_cells {sg13g2_dlygate4sd1_1 0.12 sg13g2_buf_2 0.05}
+
+# Routing. Fill cells carry no decap, which can break M1.b beside signal wires.
+set signal_layers {Metal1 Metal5}
+set global_route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_diode sg13g2_antennanp
+set antenna_ratio_margin 10
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set droute_end_iter 64
+
+# Extraction. The kit's rules are nominal, and the slow and fast corners
+# scale their capacitance by 1.12 and 0.88, as the sign-off extraction does.
+set rcx_rules $kit_platform/rcx_patterns.rules
+set corner_rc_scale {slow {1.0 1.12} typ {1.0 1.0} fast {1.0 0.88}}

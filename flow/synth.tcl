@@ -49,6 +49,11 @@ foreach module $keep_modules {
 flatten
 opt_clean -purge
 
+# Adders and comparators as Han-Carlson prefix trees. The default ripple carry
+# of the 40-bit running-time sum alone takes 8.4 ns at the slow corner.
+techmap -map +/techmap.v -map +/choices/han-carlson.v
+opt -fast
+
 synth -top $design_top -run fine:
 
 # Fine clock gates below the RTL's own gates. SCE is tied low here and joined to

@@ -1,9 +1,9 @@
 # Kit views, corners and checkpoints, shared by the OpenROAD stages
 source [file dirname [info script]]/settings.tcl
 
-proc read_corners {} {
-  define_corners slow fast
-  foreach corner {slow fast} {
+proc read_corners {{corners {slow fast}}} {
+  define_corners {*}$corners
+  foreach corner $corners {
     foreach lib $::corner_libs($corner) {
       read_liberty -corner $corner $lib
     }
@@ -27,10 +27,199 @@ proc read_netlist {netlist} {
   stage_setup
 }
 
-proc read_checkpoint {odb} {
-  read_corners
+proc read_checkpoint {odb {corners {slow fast}}} {
+  read_corners $corners
   read_db $odb
   stage_setup
+}
+
+proc pad_of_port {name} {
+  set port [[ord::get_db_block] findBTerm $name]
+  foreach term [[$port getNet] getITerms] {
+    if {[string match sg13g2_IOPad* [[[$term getInst] getMaster] getName]]} {
+      return [$term getInst]
+    }
+  }
+  error "port $name has no pad"
+}
+
+# Event output window against the forwarded clocks. It is judged with one
+# corner loaded, since with several the forwarded clocks' latency comes from
+# the wrong corner.
+proc event_ports {} {
+  set ports {}
+  foreach port [[ord::get_db_block] getBTerms] {
+    if {[regexp {^P\d_(CODE|FINE)} [$port getName]]} {
+      lappend ports [$port getName]
+    }
+  }
+  return [lsort -dictionary $ports]
+}
+
+proc window_slack {port side} {
+  set worst 1e9
+  foreach path [find_timing_paths -path_delay $side -to [get_ports $port] -group_path_count 1] {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return $worst
+}
+
+proc report_window {corner label} {
+  set worst_hold 1e9
+  set worst_setup 1e9
+  set report [open $::env(FLOW_DIR)/reports/window_${corner}_$label.txt w]
+  foreach port [event_ports] {
+    set hold [window_slack $port min]
+    set setup [window_slack $port max]
+    puts $report [format "%-12s hold %7.3f setup %7.3f" $port $hold $setup]
+    set worst_hold [expr {min($worst_hold, $hold)}]
+    set worst_setup [expr {min($worst_setup, $setup)}]
+  }
+  close $report
+  puts [format "WINDOW %s %s hold_slack_ns %.3f setup_slack_ns %.3f" $corner $label $worst_hold $worst_setup]
+  return [list $worst_hold $worst_setup]
+}
+
+# One pass of delay cells in front of each data pad whose hold slack lies
+# under window_hold_target; returns the number of cells added
+proc window_delay_pass {} {
+  set block [ord::get_db_block]
+  set added 0
+  foreach port [event_ports] {
+    set need [expr {$::window_hold_target - [window_slack $port min]}]
+    if {$need <= 0.02} continue
+    set term [[pad_of_port $port] findITerm c2p]
+    set net [$term getNet]
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        lassign [[$other getInst] getLocation] x y
+      }
+    }
+    $term disconnect
+    foreach {master step} $::window_delay_cells {
+      while {$need >= $step * 0.6} {
+        set index 0
+        while {[$block findInst window_delay_$index] ne "NULL"} {
+          incr index
+        }
+        set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] window_delay_$index]
+        $cell setLocation $x $y
+        $cell setPlacementStatus PLACED
+        [$cell findITerm A] connect $net
+        set net [odb::dbNet_create $block window_delay_${index}_net]
+        [$cell findITerm X] connect $net
+        set need [expr {$need - $step}]
+        incr added
+      }
+    }
+    $term connect $net
+  }
+  return $added
+}
+
+# A chain of delay cells, from clock_delay_cells, of about the given delay
+# (ns) in front of one clock pin; returns the number of cells
+proc insert_delay {term delay} {
+  set block [ord::get_db_block]
+  set chain {}
+  foreach {master step} $::clock_delay_cells {
+    while {$delay >= $step * 0.75} {
+      lappend chain $master
+      set delay [expr {$delay - $step}]
+    }
+  }
+  if {[llength $chain] == 0} {
+    return 0
+  }
+  if {![info exists ::delay_cells]} {
+    set ::delay_cells 0
+  }
+  set inst [$term getInst]
+  lassign [$inst getLocation] x y
+  set net [$term getNet]
+  $term disconnect
+  foreach master $chain {
+    while {[$block findInst clock_delay_$::delay_cells] ne "NULL"} {
+      incr ::delay_cells
+    }
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] clock_delay_$::delay_cells]
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    if {[$inst getGroup] ne "NULL"} {
+      [$inst getGroup] addInst $cell
+    }
+    [$cell findITerm A] connect $net
+    set net [odb::dbNet_create $block clock_delay_${::delay_cells}_net]
+    $net setSigType CLOCK
+    [$cell findITerm X] connect $net
+  }
+  $term connect $net
+  return [llength $chain]
+}
+
+# Signal ports on the bond pads' Metal5. The bond pad carries its pad on every
+# layer from Metal2 up, and signals stop at Metal5.
+proc ports_on_signal_layers {} {
+  set block [ord::get_db_block]
+  set top [[ord::get_db_tech] findLayer [lindex $::signal_layers end]]
+  set moved 0
+  foreach port [$block getBTerms] {
+    if {[$port getSigType] in {POWER GROUND}} continue
+    foreach pin [$port getBPins] {
+      set rects {}
+      set high 0
+      foreach box [$pin getBoxes] {
+        lappend rects [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        if {[[$box getTechLayer] getRoutingLevel] > [$top getRoutingLevel]} {
+          set high 1
+        }
+      }
+      if {!$high} continue
+      odb::dbBPin_destroy $pin
+      set pin [odb::dbBPin_create $port]
+      foreach rect $rects {
+        odb::dbBox_create $pin $top {*}$rect
+      }
+      $pin setPlacementStatus FIRM
+      incr moved
+    }
+  }
+  puts "moved $moved port pins to [$top getName]"
+}
+
+# Parasitics for an ECO session: each loaded corner's SPEF of the routed
+# database where the flow has extracted one, else the global routes. Nets that
+# earlier ECO sessions added have no SPEF entry and count as unloaded.
+proc read_eco_parasitics {corners} {
+  set read 0
+  foreach corner $corners {
+    set spef $::env(FLOW_DIR)/eco/5_route_$corner.spef
+    if {[file exists $spef]} {
+      read_spef -corner $corner $spef
+      incr read
+    }
+  }
+  if {$read == 0} {
+    estimate_parasitics -global_routing
+  }
+  return $read
+}
+
+# Start and end of an ECO edit on the routed database: fill cells out and an
+# incremental global route open, then legalization and the route closed. The
+# last ECO session routes in detail.
+proc eco_edit_begin {} {
+  set_routing_layers -signal Metal2-[lindex $::signal_layers end] -clock Metal2-[lindex $::signal_layers end]
+  foreach {layer adjustment} $::global_route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  remove_fillers
+  global_route -start_incremental
+}
+proc eco_edit_end {} {
+  adopt_into_regions
+  detailed_placement
+  global_route -end_incremental
 }
 
 proc stage_output {name} {

@@ -86,3 +86,65 @@ output_ns = [0.0, 12.0]
 name = ["MISO", "ERROR", "P*_CODE*", "P*_FINE*"]
 modes = ["capture"]
 output_ns = [0.0, 3.0]
+
+# Power: the bench's full-load run, over the window in which every pin plays
+[power]
+workload = "test=workload"
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
+
+# Scan, stitched after global placement. The chains enter on functional input
+# pads and leave through the test muxes, which the RTL already holds, so the
+# functional mode compares with both test controls held low.
+[[inserted]]
+hold = { TEST_MODE = 0, SCAN_EN = 0 }
+ports = ["MOSI", "CS_N", "SCLK", "START"]
+stage = "layout"
+reason = "scan chains are stitched after global placement, from the four scan-in pads through test_mux to the scan-out pads"
+
+# Lockup latches where a chain passes from the SPI clock to CLK
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches between the SPI clock domain and CLK in the scan chains, open while their launching clock is low"
+
+# Crossings between CLK and SCLK, which the specification's Register and SRAM
+# access section describes
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.req_toggle", "u_core.u_spi_bridge.rsp_toggle"]
+reason = "the request toggle crosses into CLK and the response toggle into SCLK, each through sync_2ff"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.bus_addr", "u_core.bus_write", "u_core.bus_wdata"]
+reason = "the held request word is stable for at least 24 SCLK cycles after its toggle, and chip_regs takes it only in the cycle that the synchronized request toggle marks"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.bus_rdata"]
+reason = "the read word is held in chip_regs until the next access, and the SPI side loads it at edge 32 only once the synchronized response toggle has come back"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core.core_rst_n"]
+reason = "the core reset clears the response synchronizer in the SCLK domain, and reaches nothing else there"
+
+# Asynchronous inputs
+[[crossing]]
+scheme = "other"
+from = ["RST_N"]
+modes = ["func", "bist"]
+reason = "the SPI logic takes RST_N straight from its pad, because no frame may start within 40 ns of the release and SCLK is idle then. The release is bounded to 20 ns into SCLK"
+
+[[crossing]]
+scheme = "other"
+from = ["CS_N"]
+modes = ["func", "bist"]
+reason = "CS_N high clears the SPI frame state asynchronously. It changes only after a falling SCLK edge, and the frame restarts on the next rising edge"
+
+[[crossing]]
+scheme = "other"
+from = ["CS_N"]
+modes = ["shift", "capture"]
+reason = "in the test modes CS_N carries scan data, and TEST_MODE holds the frame reset off"

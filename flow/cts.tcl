@@ -1,0 +1,276 @@
+# Clock tree: coarse gates at their taps, the tree, SRAM clocks ahead of the registers
+source [file dirname [info script]]/views.tcl
+read_checkpoint $::env(INPUT_ODB)
+
+set sdc_mode func
+set sdc_test_free 1
+source $::env(SDC_FILE)
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set row_dbu [expr {round($row_height * $dbu)}]
+set core [$block getCoreArea]
+set core_middle [expr {([$core yMin] + [$core yMax]) / 2}]
+
+proc find_instances {pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+proc in_pin {pin} {
+  return "^u_core\\.g_pin\\\\?\\\[$pin\\\\?\\\]\\.u_pin/"
+}
+
+# Coarse gates at the taps. Each pin's gate and its sub-channel gates sit in a
+# row at the mouth of the channel between the pin's two macros, on the inner
+# edge of its region, where the tree's branch for that pin comes down.
+foreach region [$block getRegions] {
+  regexp {\d+} [$region getName] pin
+  set box [lindex [$region getBoundaries] 0]
+  set macros {}
+  foreach inst [find_instances [in_pin $pin]] {
+    if {[$inst isBlock]} {
+      lappend macros [list [[$inst getBBox] xMin] [[$inst getBBox] xMax]]
+    }
+  }
+  set macros [lsort -integer -index 0 $macros]
+  if {[llength $macros] != 2} {
+    error "pin $pin has [llength $macros] macros"
+  }
+  set tap_x [expr {([lindex $macros 0 1] + [lindex $macros 1 0]) / 2}]
+  if {[$box yMax] < $core_middle} {
+    set tap_y [expr {[$box yMax] - 2 * $row_dbu}]
+  } else {
+    set tap_y [expr {[$box yMin] + $row_dbu}]
+  }
+  set gates [concat [find_instances "[in_pin $pin]u_pin_gate\\.u_gate$"] \
+                    [lsort [find_instances "[in_pin $pin]g_subch.*\\.u_subch_gate\\.u_gate$"]]]
+  set width 0
+  foreach gate $gates {
+    incr width [[$gate getMaster] getWidth]
+  }
+  set x [expr {$tap_x - $width / 2}]
+  foreach gate $gates {
+    $gate setLocation $x $tap_y
+    $gate setPlacementStatus PLACED
+    incr x [[$gate getMaster] getWidth]
+  }
+  puts [format "pin %d tap at %.1f %.1f um, %d gates" $pin [expr {$tap_x / double($dbu)}] [expr {$tap_y / double($dbu)}] [llength $gates]]
+}
+detailed_placement
+
+# The macros come off the clock while the tree is built, and join it below
+# their pin gate afterwards, ahead of the registers that drive them
+set sram_clock_pins {A_CLK A_BIST_CLK}
+set sram_nets {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram_cell} continue
+  dict set sram_nets [$inst getName] [[[$inst findITerm A_CLK] getNet] getName]
+  foreach pin $sram_clock_pins {
+    [$inst findITerm $pin] disconnect
+  }
+}
+
+# Tree
+clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
+  -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
+  -sink_clustering_max_diameter $cts_cluster_diameter \
+  -distance_between_buffers $cts_buffer_distance \
+  -apply_ndr none -repair_clock_nets
+
+adopt_into_regions
+detailed_placement
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Latency balancing. The tree builder balances each gated net on its own, and
+# its balancing across gates stops at the bond pad of CLK, so registers behind
+# one, two or three gates arrive up to 1.5 ns apart. Each branch of the tree
+# that ends early gets a chain of delay cells at its input, as high in the tree
+# as the branches part.
+proc clock_child {term} {
+  set inst [$term getInst]
+  set master [[$inst getMaster] getName]
+  set pin [[$term getMTerm] getName]
+  if {[regexp {^sg13g2_(buf|dlygate|inv)} $master] || ($master eq $::icg_cell && $pin eq "CLK")} {
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        return [list node [$output getNet]]
+      }
+    }
+    return {}
+  }
+  if {$pin in {CLK GATE_N}} {
+    return [list sink [get_pins "[$inst getName]/$pin"]]
+  }
+  return {}
+}
+proc branch_arrival {net} {
+  if {[info exists ::branch_late([$net getId])]} {
+    return $::branch_late([$net getId])
+  }
+  set late -1.0
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} continue
+    set child [clock_child $term]
+    if {[llength $child] == 0} continue
+    if {[lindex $child 0] eq "sink"} {
+      set late [expr {max($late, [get_property [lindex $child 1] arrival_max_rise])}]
+    } else {
+      set late [expr {max($late, [branch_arrival [lindex $child 1]])}]
+    }
+  }
+  set ::branch_late([$net getId]) $late
+  return $late
+}
+proc balance_branch {net target shift} {
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} continue
+    set child [clock_child $term]
+    if {[lindex $child 0] ne "node"} continue
+    set late [branch_arrival [lindex $child 1]]
+    if {$late < 0} continue
+    set need [expr {$target - $late - $shift}]
+    set added 0.0
+    if {$need > $::clock_balance_tolerance} {
+      set cells [insert_delay $term $need]
+      set added [expr {$need * ($cells > 0)}]
+    }
+    balance_branch [lindex $child 1] $target [expr {$shift + $added}]
+  }
+}
+set clock_root [[[pad_of_port CLK] findITerm p2c] getNet]
+set target [expr {[branch_arrival $clock_root] - $clock_balance_margin}]
+foreach pass {1 2} {
+  array unset branch_late
+  balance_branch $clock_root $target 0.0
+  puts [format "clock balance pass %d: target %.3f ns, %d delay cells" $pass $target $delay_cells]
+  adopt_into_regions
+  detailed_placement
+  estimate_parasitics -placement
+  set clock_balance_tolerance [expr {2 * $clock_balance_tolerance}]
+}
+
+# SRAM clocks: one buffer for each macro on its pin gate's output
+set buffer_master [$db findMaster $sram_clock_buffer]
+dict for {name net_name} $sram_nets {
+  set macro [$block findInst $name]
+  set pin_box [[$macro findITerm A_CLK] getBBox]
+  set buffer_name [string map {.u_macro .u_clock_lead} $name]
+  set buffer [odb::dbInst_create $block $buffer_master $buffer_name]
+  if {[$pin_box yMin] < $core_middle} {
+    $buffer setLocation [$pin_box xMin] [expr {[[$macro getBBox] yMin] - 4 * $row_dbu}]
+  } else {
+    $buffer setLocation [$pin_box xMin] [expr {[[$macro getBBox] yMax] + 3 * $row_dbu}]
+  }
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect [$block findNet $net_name]
+  set lead_net [odb::dbNet_create $block "${buffer_name}_clk"]
+  $lead_net setSigType CLOCK
+  [$buffer findITerm X] connect $lead_net
+  foreach pin $sram_clock_pins {
+    [$macro findITerm $pin] connect $lead_net
+  }
+}
+adopt_into_regions
+detailed_placement
+estimate_parasitics -placement
+
+# Each macro's clock lead over the mean of its pin's registers, trimmed to
+# sram_clock_lead with delay cells ahead of its clock buffer
+proc pin_register_mean {pin} {
+  set sum 0.0
+  set count 0
+  foreach clock_pin [all_registers -clock_pins] {
+    set inst [[sta::sta_to_db_pin $clock_pin] getInst]
+    if {[$inst isBlock] || [$inst getGroup] eq "NULL" || [[$inst getGroup] getName] ne "pin$pin"} continue
+    set sum [expr {$sum + [get_property $clock_pin arrival_max_rise]}]
+    incr count
+  }
+  return [expr {$sum / $count}]
+}
+set clock_delay_cells $sram_trim_cells
+foreach pass {1 2 3} {
+  foreach pin {0 1 2 3} {
+    set mean($pin) [pin_register_mean $pin]
+  }
+  dict for {name net_name} $sram_nets {
+    regexp {g_pin\\?\[(\d)} $name -> pin
+    set buffer [$block findInst [string map {.u_macro .u_clock_lead} $name]]
+    set arrival [get_property [get_pins "$name/A_CLK"] arrival_max_rise]
+    set lead [expr {$mean($pin) - $arrival}]
+    set cells 0
+    if {$lead > $sram_clock_lead + $clock_balance_tolerance} {
+      set cells [insert_delay [$buffer findITerm A] [expr {$lead - $sram_clock_lead}]]
+    }
+    puts [format "SRAM %s clock lead %.3f ns, %d delay cells added" $name $lead $cells]
+  }
+  adopt_into_regions
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+set ::clock_tree_built 1
+source $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Clock arrivals by group at the slow corner (late) and the fast corner (early)
+proc group_of {pin} {
+  set inst [[sta::sta_to_db_pin $pin] getInst]
+  set name [$inst getName]
+  if {[$inst isBlock]} {
+    return "sram[regexp -inline {\d} $name]"
+  }
+  if {[regexp {[/.]u_out\.} $name]} {
+    return "out[regexp -inline {\d} $name]"
+  }
+  set group [$inst getGroup]
+  return [expr {$group eq "NULL" ? "shared" : [$group getName]}]
+}
+proc arrival_summary {} {
+  set late {}
+  set early {}
+  foreach pin [all_registers -clock_pins] {
+    set group [group_of $pin]
+    dict lappend late $group [get_property $pin arrival_max_rise]
+    dict lappend early $group [get_property $pin arrival_min_rise]
+  }
+  foreach group [lsort [dict keys $late]] {
+    set values [dict get $late $group]
+    set fast [dict get $early $group]
+    puts [format "CLOCK %-7s %5d sinks  slow mean %.3f min %.3f max %.3f  fast mean %.3f" $group [llength $values] \
+      [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
+      [expr {[tcl::mathop::+ {*}$fast] / [llength $fast]}]]
+  }
+  foreach gate [get_cells -quiet *fclk_*_gate.u_gate] {
+    set pin [get_pins -of_objects $gate -filter "direction == output"]
+    puts [format "CLOCK %-7s slow %.3f fast %.3f" [regexp -inline {fclk_.} [get_full_name $gate]] \
+      [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
+  }
+}
+arrival_summary
+write_db [stage_output 4_1_tree.odb]
+
+# Timing repair at both corners. The event outputs are left to the window
+# stage, because with both corners loaded the forwarded clocks' latency is
+# taken from the wrong corner. The false path lasts for this session only.
+set_false_path -to [get_ports {P*_CODE* P*_FINE*}]
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+
+adopt_into_regions
+detailed_placement
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+report_tns
+report_wns
+report_worst_slack -min
+report_design_area
+write_db [stage_output 4_1_cts.odb]

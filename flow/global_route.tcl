@@ -1,0 +1,33 @@
+# Global routing, antenna repair and fill cells, ahead of detailed routing
+source [file dirname [info script]]/views.tcl
+read_checkpoint $::env(INPUT_ODB)
+
+set sdc_mode func
+set sdc_test_free 1
+set ::clock_tree_built 1
+source $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+set reports $::env(FLOW_DIR)/reports
+
+# Layers and their capacity. Metal2 and Metal3 carry most pin access, and
+# crowding them slows detailed routing, so global routing keeps their use down.
+set_routing_layers -signal Metal2-[lindex $signal_layers end] -clock Metal2-[lindex $signal_layers end]
+foreach {layer adjustment} $global_route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+pin_access
+global_route -congestion_report_file $reports/5_1_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_tns
+report_wns
+report_worst_slack -min
+
+# Antennas, with diodes placed and the changed nets routed again
+repair_antennas $antenna_diode -iterations 3 -ratio_margin $antenna_ratio_margin
+check_antennas -report_file $reports/5_1_antennas.txt
+
+# Fill cells go in before detailed routing, which then routes around them
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+write_db [stage_output 5_1_grt.odb]
