@@ -44,3 +44,19 @@ Runs
      - 0
      -
      - 0.635
+   * - placement with prefix adders and scan stitching (CI run of the committed flow)
+     - placement
+     - 0.000
+     - 0.000
+     - -0.566
+     - 0
+     -
+     -
+   * - first routed database, whole sign-off run without decks (route.rst)
+     - routed, before ECO
+     - -0.889
+     - -5.604
+     - -0.126 (func, slow); -2.541 (shift)
+     - 0
+     - 0 router violations; LVS clean
+     - 0.914 (placed cells, with tree and repair)

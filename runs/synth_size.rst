@@ -32,3 +32,5 @@ Each sub-channel adds about 2,150 cells without buffers per pin, most of them in
 Against the locked ``cells`` of 62,000, which is a ceiling at twice the planned size, the 33,677 logic cells sit well under the 1.5 times that the ``size`` check allows.
 
 Not covered here: the counts move with the ABC script and with scan insertion, which adds no cells but enlarges every flop. The runs were made on the RTL of the first integration, before the bench had passed on it.
+
+Later the synthesis script mapped adders and comparators to prefix trees (the 40-bit running-time sum took 8.4 ns as a ripple chain), which raised the count at four sub-channels to 34,052 cells without buffers and 37,198 with, as printed by synthesis in the CI run of the committed flow.

@@ -19,10 +19,10 @@ Figures from the first routed database are from the sign-off run of commit ceca5
 | Throughput, all pins at one event per cycle | 400 Mevents/s | 400 | bench `workload`, RTL and both netlists (gatesim) |
 | Start latency, every run that starts a pin | at most 8 cycles | 6 | bench, all runs |
 | Start latency spread between runs | 0 cycles | 0 | bench, all runs |
-| Logic cells (planned size, the project's own count) | about 31,000 | 32,722 without buffers, 35,663 with | synthesis, runs/synth_size.rst |
+| Logic cells (planned size, the project's own count) | about 31,000 | 34,052 without buffers, 37,198 with (prefix adders since the first synthesis) | synthesis in CI, runs/synth_size.rst |
 | Locked `cells` ceiling (1.5 times 62,000 for synthesis) | 93,000 | 34,038 logic cells | sign-off `size` |
 | Utilization at floorplan, core less keep-out | 52% | 52.0% | placement, runs/place.rst |
-| Setup at the slow corner, placed, ideal clocks | about -0.5 ns at this stage | WNS -0.129 ns, TNS -0.328 ns | placement, runs/place.rst |
+| Setup at the slow corner, placed, ideal clocks | about -0.5 ns at this stage | WNS 0.000 ns, TNS 0.000 ns | placement in CI of commit ec0cc09, runs/place.rst |
 | Setup, routed, slow corner, OCV | 0 ns | -0.889 ns (func, 22 endpoints); +0.007 ns after the ECO stage, its own timing | first routed database |
 | Hold, routed, every corner | 0 ns | -0.126 ns at slow in func; -2.54 ns on scan-in in shift | first routed database |
 | Static IR drop per rail at full load | at most 1.6% | 0.39% (4.7 mV) | first routed database, `workload` activity |
