@@ -32,7 +32,7 @@ Figures from the first routed database are from the sign-off run of commit ceca5
 | `CLK`-domain flops behind clock gates | at least 92% | 99.46% | scripts/gated_flops.tcl on the clock-tree netlist |
 | SRAM enabled only when it reads or writes | every cycle | RTL assertion in every bench run | bench |
 | Memory BIST on the final netlist | passes | passes on the first routed netlist (gatesim, run `bist`) | first routed database |
-| DRC and LVS | clean | LVS clean; DRC running at the time of writing | first routed GDS |
+| DRC and LVS | clean | LVS clean; DRC clean but for the density rules, which the GDS before fill breaks (83 markers); the filled GDS is not yet checked | first routed GDS, before fill |
 
 The power ratios rest on placement-estimate parasitics and are not yet figures of the routed design. RTL freeze is not declared yet.
 
