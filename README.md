@@ -10,9 +10,9 @@ The specification is in `doc/`: the design (Barograph-ETG specification), the po
 
 ## Status
 
-The design is not signed off. The RTL passes its bench, coverage and mutants in CI, and the full-size design has been taken through scan, clock tree, routing and GDS once. The whole sign-off run on that first routed database (all checks but the decks, which ran separately) passed gatesim, equivalence, RTL match, structure, crossings, placement, macros, grid, antenna, power, IR drop, parasitics, corners, constraints, exceptions and LVS. Slack, clock skew and slew, electrical limits and the router's top-layer rule still fail, and each stands in `signoff/pending` with its figure. The ECO stage has since repaired setup on that database, which a new whole run must confirm.
+The design is not signed off. The RTL passes its bench, coverage and mutants in CI, and the full-size design has been taken through scan, clock tree, routing and GDS once. The whole sign-off run on that first routed database (all checks but the decks, which ran separately) passed gatesim, equivalence, RTL match, structure, crossings, placement, macros, grid, antenna, power, IR drop, parasitics, corners, constraints, exceptions and LVS. A second run on the final database after the ECO stage passed routing as well and met hold everywhere. Setup on the MOSI input, capture-mode budgets, port-register skew and slew and capacitance limits still fail, and each stands in `signoff/pending` with its figure. DRC has run only on the GDS before fill.
 
-Figures from the first routed database are from the sign-off run of commit ceca500's flow on the database routed before the ECO stage.
+Routed figures come from two sign-off runs without the decks on databases of commit ceca500's flow: the first routed database, and the final database after the ECO stage.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -23,10 +23,10 @@ Figures from the first routed database are from the sign-off run of commit ceca5
 | Locked `cells` ceiling (1.5 times 62,000 for synthesis) | 93,000 | 34,038 logic cells | sign-off `size` |
 | Utilization at floorplan, core less keep-out | 52% | 52.0% | placement, runs/place.rst |
 | Setup at the slow corner, placed, ideal clocks | about -0.5 ns at this stage | WNS 0.000 ns, TNS 0.000 ns | placement in CI of commit ec0cc09, runs/place.rst |
-| Setup, routed, slow corner, OCV | 0 ns | -0.889 ns (func, 22 endpoints); +0.007 ns after the ECO stage, its own timing | first routed database |
-| Hold, routed, every corner | 0 ns | -0.126 ns at slow in func; -2.54 ns on scan-in in shift | first routed database |
-| Static IR drop per rail at full load | at most 1.6% | 0.39% (4.7 mV) | first routed database, `workload` activity |
-| Total power at full load (typical) | none | 114.9 mW, of which pads 77.3 and SRAMs 12.2 | first routed database |
+| Setup, routed, slow corner, OCV | 0 ns | -0.889 ns before the ECO stage; after it -1.413 ns in func, on the MOSI input path only (5 endpoints) | final database after the ECO stage |
+| Hold, routed, every corner | 0 ns | met in every mode and corner (worst +0.0001 ns, fast) | final database after the ECO stage |
+| Static IR drop per rail at full load | at most 1.6% | 0.38% | final database after the ECO stage, `workload` activity |
+| Total power at full load (typical) | none | 115.0 mW (first routed database: pads 77.3, SRAMs 12.2) | final database after the ECO stage |
 | Standard-cell power, all pins armed | at most 15% of full load | 5.30% (estimate at placement parasitics) | scripts/checks.mk on the clock-tree database |
 | Standard-cell power, one pin running | at most 40% of full load | 29.72% (estimate at placement parasitics) | scripts/checks.mk on the clock-tree database |
 | `CLK`-domain flops behind clock gates | at least 92% | 99.46% | scripts/gated_flops.tcl on the clock-tree netlist |
