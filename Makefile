@@ -140,17 +140,19 @@ $(FINAL).odb: $(FLOW_DIR)/eco.stamp
 	    $(OPENROAD) flow/handoff.tcl > $(FLOW_DIR)/logs/6_0_spef_$$corner.log 2>&1 \
 	    || { tail -20 $(FLOW_DIR)/logs/6_0_spef_$$corner.log; exit 1; }; \
 	done
-	INPUT_ODB=$(FLOW_DIR)/5_route.odb OUTPUT_ODB=$(ECO_DIR)/6_1_window.odb $(OPENROAD) flow/eco/window.tcl \
-	  > $(FLOW_DIR)/logs/6_1_window.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/6_1_window.log; exit 1; }
-	INPUT_ODB=$(ECO_DIR)/6_1_window.odb OUTPUT_ODB=$(ECO_DIR)/6_2_clock.odb $(OPENROAD) flow/eco/clock.tcl \
+	INPUT_ODB=$(FLOW_DIR)/5_route.odb OUTPUT_ODB=$(ECO_DIR)/6_1_electrical.odb $(OPENROAD) flow/eco/electrical.tcl \
+	  > $(FLOW_DIR)/logs/6_1_electrical.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/6_1_electrical.log; exit 1; }
+	INPUT_ODB=$(ECO_DIR)/6_1_electrical.odb OUTPUT_ODB=$(ECO_DIR)/6_2_clock.odb $(OPENROAD) flow/eco/clock.tcl \
 	  > $(FLOW_DIR)/logs/6_2_clock.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/6_2_clock.log; exit 1; }
-	MODE=shift INPUT_ODB=$(ECO_DIR)/6_2_clock.odb OUTPUT_ODB=$(ECO_DIR)/6_3_shift.odb $(OPENROAD) flow/eco/test_hold.tcl \
-	  > $(FLOW_DIR)/logs/6_3_shift.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/6_3_shift.log; exit 1; }
-	MODE=capture INPUT_ODB=$(ECO_DIR)/6_3_shift.odb OUTPUT_ODB=$(ECO_DIR)/6_4_capture.odb $(OPENROAD) flow/eco/test_hold.tcl \
+	INPUT_ODB=$(ECO_DIR)/6_2_clock.odb OUTPUT_ODB=$(ECO_DIR)/6_3_window.odb $(OPENROAD) flow/eco/window.tcl \
+	  > $(FLOW_DIR)/logs/6_3_window.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/6_3_window.log; exit 1; }
+	MODE=capture INPUT_ODB=$(ECO_DIR)/6_3_window.odb OUTPUT_ODB=$(ECO_DIR)/6_4_capture.odb $(OPENROAD) flow/eco/test_modes.tcl \
 	  > $(FLOW_DIR)/logs/6_4_capture.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/6_4_capture.log; exit 1; }
-	INPUT_ODB=$(ECO_DIR)/6_4_capture.odb $(OPENROAD) flow/eco/eco.tcl > $(FLOW_DIR)/logs/6_5_eco.log 2>&1 \
-	  || { tail -20 $(FLOW_DIR)/logs/6_5_eco.log; exit 1; }
-	@grep -h -E '^(WINDOW|CLOCK .* delay cells at|ECO)' $(FLOW_DIR)/logs/6_[1-5]_*.log
+	MODE=shift INPUT_ODB=$(ECO_DIR)/6_4_capture.odb OUTPUT_ODB=$(ECO_DIR)/6_5_shift.odb $(OPENROAD) flow/eco/test_modes.tcl \
+	  > $(FLOW_DIR)/logs/6_5_shift.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/6_5_shift.log; exit 1; }
+	INPUT_ODB=$(ECO_DIR)/6_5_shift.odb $(OPENROAD) flow/eco/eco.tcl > $(FLOW_DIR)/logs/6_6_eco.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/logs/6_6_eco.log; exit 1; }
+	@grep -h -E '^(WINDOW|CLOCK|ECO)' $(FLOW_DIR)/logs/6_[1-6]_*.log
 $(FINAL).v $(FINAL).def: $(FINAL).odb
 eco: $(FINAL).odb
 netlist: $(FINAL).v

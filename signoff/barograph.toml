@@ -60,17 +60,19 @@ name = ["P*_CODE*", "P*_FINE*"]
 modes = ["bist"]
 output_ns = [-0.5, 4.5]
 
-# Scan: the tester drives scan-in and reset from CLK and strobes scan-out
-# against it, at 40 ns in shift and 10 ns in capture
+# Scan: the tester drives the scan inputs in the middle of the cycle, 40 to
+# 50% of the period after the rising CLK edge, holds RST_N high, and strobes
+# the scan outputs against CLK (shift at 40 ns, capture at 10 ns). In capture
+# the event outputs keep their forwarded clocks and functional budgets.
 [[timing.port]]
 name = ["MOSI", "CS_N", "SCLK", "START"]
 modes = ["shift"]
-input_ns = [0.0, 12.0]
+input_ns = [16.0, 20.0]
 
 [[timing.port]]
 name = ["MOSI", "CS_N", "SCLK", "START"]
 modes = ["capture"]
-input_ns = [0.0, 3.0]
+input_ns = [4.0, 5.0]
 
 [[timing.port]]
 name = ["RST_N"]
@@ -83,9 +85,14 @@ modes = ["shift"]
 output_ns = [0.0, 12.0]
 
 [[timing.port]]
-name = ["MISO", "ERROR", "P*_CODE*", "P*_FINE*"]
+name = ["MISO", "ERROR"]
 modes = ["capture"]
-output_ns = [0.0, 3.0]
+output_ns = [0.0, 0.0]
+
+[[timing.port]]
+name = ["P*_CODE*", "P*_FINE*"]
+modes = ["capture"]
+output_ns = [-0.5, 4.5]
 
 # Power: the bench's full-load run, over the window in which every pin plays
 [power]

@@ -1,105 +1,100 @@
-# ECO: the registers on port paths of CLK brought to the median arrival of the
-# event output registers at the slow corner, with delay cells at their clock pins
+# ECO: registers on port paths brought within a narrow window below the latest
+# of them, at the slow corner and in capture mode, where the SPI registers run
+# on CLK through the clock mux
 source [file dirname [info script]]/../views.tcl
 read_checkpoint $::env(INPUT_ODB) slow
 
-set sdc_mode func
 set ::clock_tree_built 1
-source $::env(SDC_FILE)
+source [file dirname $::env(SDC_FILE)]/capture.sdc
 set_propagated_clock [all_clocks]
 read_eco_parasitics slow
 report_wns
+set block [ord::get_db_block]
 
-# Registers that drive a port through the test mux's functional input and
-# buffers, or take a port through buffers and at most a few gates
-proc driving_register {net} {
-  for {set depth 0} {$depth < 12 && $net ne "NULL"} {incr depth} {
-    set driver NULL
-    foreach term [$net getITerms] {
-      if {[$term isOutputSignal]} {
-        set driver [$term getInst]
-      }
-    }
-    if {$driver eq "NULL"} {
-      return NULL
-    }
-    set master [[$driver getMaster] getName]
-    if {[$driver findITerm CLK] ne "NULL"} {
-      return $driver
-    }
-    if {[string match sg13g2_mux2* $master]} {
-      set net [[$driver findITerm A0] getNet]
-    } elseif {[regexp {^sg13g2_(buf|dlygate)} $master]} {
-      set net [[$driver findITerm A] getNet]
-    } else {
-      return NULL
-    }
-  }
-  return NULL
+proc clock_arrival {inst} {
+  return [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise]
 }
-proc loaded_registers {net depth} {
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+proc is_register {inst} {
+  return [expr {[$inst findITerm CLK] ne "NULL" && [[$inst getMaster] getName] ne $::icg_cell}]
+}
+
+# Registers that a port pad reaches through buffers, delay cells and muxes,
+# in either direction. The event outputs pass a dozen window delay cells.
+proc port_registers {net direction depth} {
   set found {}
   foreach term [$net getITerms] {
-    if {[$term isOutputSignal]} continue
     set inst [$term getInst]
-    if {[$inst findITerm CLK] ne "NULL" && [[$term getMTerm] getName] ne "SCD"} {
+    if {$direction eq "in" && [$term isOutputSignal]} continue
+    if {$direction eq "out" && ![$term isOutputSignal]} continue
+    if {[is_register $inst]} {
       lappend found $inst
-    } elseif {$depth > 0 && ![$inst isBlock] && ![[$inst getMaster] isPad]} {
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend found {*}[loaded_registers [$output getNet] [expr {$depth - 1}]]
-        }
+      continue
+    }
+    if {$depth == 0 || ![regexp {^sg13g2_(buf|dlygate|mux2|inv)} [[$inst getMaster] getName]]} continue
+    foreach other [$inst getITerms] {
+      if {[$other getNet] eq "NULL" || [[$other getMTerm] getName] eq "S"} continue
+      if {($direction eq "in" && [$other isOutputSignal]) || ($direction eq "out" && [$other isInputSignal])} {
+        lappend found {*}[port_registers [$other getNet] $direction [expr {$depth - 1}]]
       }
     }
   }
   return $found
 }
-proc clock_arrival {inst} {
-  return [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise]
-}
-
-set outputs {}
-foreach port [event_ports] {
-  set register [driving_register [[[pad_of_port $port] findITerm c2p] getNet]]
-  if {$register ne "NULL"} {
-    lappend outputs $register
+set registers {}
+foreach port [$block getBTerms] {
+  if {[$port getSigType] in {POWER GROUND} || [$port getName] in {CLK SCAN_EN TEST_MODE}} continue
+  set pad [pad_of_port [$port getName]]
+  if {[$pad findITerm p2c] ne "NULL" && [[$pad findITerm p2c] getNet] ne "NULL"} {
+    lappend registers {*}[port_registers [[$pad findITerm p2c] getNet] in 16]
+  }
+  if {[$pad findITerm c2p] ne "NULL" && [[$pad findITerm c2p] getNet] ne "NULL"} {
+    lappend registers {*}[port_registers [[$pad findITerm c2p] getNet] out 16]
   }
 }
-set others {}
-set error_register [driving_register [[[pad_of_port ERROR] findITerm c2p] getNet]]
-if {$error_register ne "NULL"} {
-  lappend others $error_register
-}
-foreach port {START RST_N} {
-  lappend others {*}[loaded_registers [[[pad_of_port $port] findITerm p2c] getNet] 3]
-}
+set registers [lsort -unique $registers]
 
-# Only registers of CLK itself: the SPI registers that RST_N reaches run on SCLK
-set clk_others {}
-foreach inst [lsort -unique $others] {
-  if {![regexp {u_spi_slave|bus_|req_} [$inst getName]]} {
-    lappend clk_others $inst
+# The latest port register of CLK sets the window. Earlier ones get delay
+# cells at their clock pins, since a clock pin cannot be made earlier here.
+proc is_spi {inst} {
+  return [regexp {u_spi_slave|bus_|req_} [$inst getName]]
+}
+set clk_registers {}
+set spi_registers {}
+foreach inst $registers {
+  if {[is_spi $inst]} {
+    lappend spi_registers $inst
+  } else {
+    lappend clk_registers $inst
   }
 }
-set arrivals [lsort -real [lmap inst $outputs {clock_arrival $inst}]]
-set target [lindex $arrivals [expr {[llength $arrivals] / 2}]]
-puts [format "CLOCK event output registers: %d, %.3f to %.3f ns, median %.3f ns" \
-  [llength $outputs] [lindex $arrivals 0] [lindex $arrivals end] $target]
+set arrivals [lsort -real [lmap inst $clk_registers {clock_arrival $inst}]]
+set target [expr {[lindex $arrivals end] - $clock_balance_window}]
+puts [format "CLOCK %d port registers of CLK from %.3f to %.3f ns, %d SPI port registers, target %.3f ns" \
+  [llength $clk_registers] [lindex $arrivals 0] [lindex $arrivals end] [llength $spi_registers] $target]
 
 eco_edit_begin
+
+# The SPI registers reach CLK through the clock mux in the test modes alone, so
+# their branch takes its delay at the mux's CLK input
+if {[llength $spi_registers] > 0} {
+  set mux [$block findInst u_core.u_spi_clk_mux.u_mux]
+  set spi_mean [mean [lmap inst $spi_registers {clock_arrival $inst}]]
+  set cells [insert_delay [$mux findITerm A1] [expr {$target + $clock_balance_window / 2 - $spi_mean}]]
+  puts [format "CLOCK SPI port registers at %.3f ns on average, %d delay cells at the clock mux" $spi_mean $cells]
+}
+
 set added 0
-foreach inst [concat $outputs $clk_others] {
-  set arrival [clock_arrival $inst]
-  set need [expr {$target - $arrival}]
-  set cells 0
+foreach inst $clk_registers {
+  set need [expr {$target - [clock_arrival $inst]}]
   if {$need > $clock_balance_tolerance} {
-    set cells [insert_delay [$inst findITerm CLK] $need]
+    incr added [insert_delay [$inst findITerm CLK] $need]
   }
-  if {$cells > 0 || [lsearch $outputs $inst] < 0} {
-    puts [format "CLOCK %s at %.3f ns, %d delay cells" [$inst getName] $arrival $cells]
-  }
-  incr added $cells
 }
 eco_edit_end
-puts "CLOCK $added delay cells at port registers"
+set spread [lmap inst $registers {clock_arrival $inst}]
+puts [format "CLOCK %d delay cells at port registers, which now arrive from %.3f to %.3f ns" \
+  $added [tcl::mathfunc::min {*}$spread] [tcl::mathfunc::max {*}$spread]]
 write_db $::env(OUTPUT_ODB)

@@ -1,5 +1,5 @@
-# ECO on the routed database: electrical and timing repair in func at the slow
-# and fast corners, detailed routing of everything the ECO sessions changed,
+# ECO on the routed database: timing repair in func at the slow and fast
+# corners, detailed routing of everything the ECO sessions changed,
 # antennas and fill, then the final database, DEF and netlist. Nothing is
 # extracted here, so that the final database keeps the router's patches.
 source [file dirname [info script]]/../views.tcl
@@ -20,7 +20,6 @@ set hold_before [sta::worst_slack_cmd min]
 puts [format "ECO func before: setup %.3f ns, hold %.3f ns" [sta::time_sta_ui $setup_before] [sta::time_sta_ui $hold_before]]
 
 eco_edit_begin
-repair_design
 if {$setup_before < 0} {
   repair_timing -setup -setup_margin 0.0 -repair_tns 100
 }
@@ -40,7 +39,7 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 detailed_route -droute_end_iter $droute_end_iter -verbose 1 -output_drc $reports/6_eco_drc.rpt
-foreach round {1 2} {
+foreach round {1 2 3} {
   if {![check_antennas]} break
   remove_fillers
   repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_ratio_margin

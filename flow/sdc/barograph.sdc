@@ -68,6 +68,11 @@ set_max_fanout 8 [current_design]
 # Reset release, one cycle budget against CLK
 set_input_delay -clock CLK -max 6.0 [get_ports RST_N]
 set_input_delay -clock CLK -min 1.0 [get_ports RST_N]
+if {$test_modes} {
+  # The tester holds RST_N high through scan load, capture and unload, so
+  # that the chains keep their contents
+  set_case_analysis 1 [get_ports RST_N]
+}
 
 if {!$test_modes} {
   # START, launched by the card on an even cycle and held for two
@@ -110,13 +115,31 @@ if {!$test_modes} {
   # Hold has no meaning between the two asynchronous core and SPI clocks
   set_false_path -hold -from [get_clocks SCLK] -to [get_clocks CLK]
 } else {
-  # Scan in and out on the functional pads, timed by the tester against CLK
+  # The tester drives the scan inputs between 40% and 50% of the period after
+  # the rising CLK edge at the pad, clear of the edge, and strobes MISO and
+  # ERROR at the next rising edge in capture and 30% before it in shift
   set scan_inputs [get_ports {MOSI CS_N SCLK START}]
-  set test_outputs [get_ports {MISO ERROR P*_CODE* P*_FINE*}]
-  set_input_delay -clock CLK -max [expr {0.3 * $clk_period}] $scan_inputs
-  set_input_delay -clock CLK -min 0.0 $scan_inputs
-  set_output_delay -clock CLK -max [expr {0.3 * $clk_period}] $test_outputs
-  set_output_delay -clock CLK -min 0.0 $test_outputs
+  set_input_delay -clock CLK -max [expr {0.5 * $clk_period}] $scan_inputs
+  set_input_delay -clock CLK -min [expr {0.4 * $clk_period}] $scan_inputs
+  set strobe [expr {$sdc_mode eq "shift" ? 0.3 * $clk_period : 0.0}]
+  set_output_delay -clock CLK -max $strobe [get_ports {MISO ERROR}]
+  set_output_delay -clock CLK -min 0.0 [get_ports {MISO ERROR}]
+
+  # Event outputs: in shift against CLK like the scan outputs, in capture
+  # against their forwarded clocks as in functional operation
+  set event_outputs [get_ports {P*_CODE* P*_FINE*}]
+  if {$sdc_mode eq "shift"} {
+    set_output_delay -clock CLK -max $strobe $event_outputs
+    set_output_delay -clock CLK -min 0.0 $event_outputs
+  } else {
+    foreach {edge pins} {FCLK_S {0 1} FCLK_N {2 3}} {
+      foreach pin $pins {
+        set outputs [get_ports [list P${pin}_CODE* P${pin}_FINE*]]
+        set_output_delay -clock $edge -max 4.5 $outputs
+        set_output_delay -clock $edge -min -0.5 $outputs
+      }
+    }
+  }
 }
 
 # ERROR is a level that the card reads at any time
