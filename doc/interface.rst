@@ -372,3 +372,24 @@ Test modes
 ----------
 
 With ``TEST_MODE`` = 1 the chip is in scan mode: ``SCAN_EN`` = 1 shifts and ``SCAN_EN`` = 0 captures, both on ``CLK``. The four scan chains enter on ``MOSI``, ``CS_N``, ``SCLK`` and ``START`` and leave on ``MISO``, ``ERROR``, ``P0_CODE[0]`` and ``P2_CODE[0]``. In scan mode the SPI logic is clocked by ``CLK``: with ``SCAN_EN`` = 0 and ``CS_N`` low it samples ``MOSI`` on rising ``CLK`` edges and takes frames as in functional mode, and ``CS_N`` does not reset the frame.
+
+The tester keeps ``RST_N`` high from the first scan load to the last unload, so that the asynchronous resets leave the chains alone. It drives the scan inputs in the middle of each cycle, clear of the ``CLK`` edge, and strobes the scan outputs against ``CLK`` at its pad. In capture the event outputs are strobed against ``FCLK_S`` and ``FCLK_N`` with their functional budgets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Shift (40 ns)
+     - Capture (10 ns)
+   * - ``MOSI``, ``CS_N``, ``SCLK``, ``START``
+     - change 16 to 20 ns after rising ``CLK``
+     - change 4 to 5 ns after rising ``CLK``
+   * - ``MISO``, ``ERROR``
+     - valid 12 ns before the next rising ``CLK``
+     - valid at the next rising ``CLK``
+   * - ``P*_CODE``, ``P*_FINE``
+     - valid 12 ns before the next rising ``CLK``
+     - as in functional operation, against ``FCLK_S`` and ``FCLK_N``
+   * - ``RST_N``
+     - high
+     - high

@@ -2,7 +2,8 @@
 #
 # The checks judge the final database and netlist once they exist, or when
 # make signoff asks for them, and the synthesized netlist and the placed
-# database before that. CHECK_ON=final or CHECK_ON=early chooses by hand.
+# database before that. CHECK_ON=final or CHECK_ON=early chooses by hand. The
+# clock arrival and BIST drop checks read the final database in either case.
 
 BUILD ?= build
 FLOW_DIR ?= $(BUILD)/flow
@@ -27,11 +28,11 @@ endif
 BENCH_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 POWER_WORK := $(CHECK_DIR)/power/$(CHECK_ON)
 
-.PHONY: checks check-gating check-xprop check-power
-.PHONY: test-checks test-check-gating-fails test-check-xprop-fails test-check-power-fails
-checks: check-gating check-xprop check-power
-test-checks: test-check-gating-fails test-check-xprop-fails test-check-power-fails
-PROJECT_CHECKS += checks test-checks
+.PHONY: checks check-gating check-xprop check-power check-clock-skew check-bist-ir
+.PHONY: test-checks test-check-gating-fails test-check-xprop-fails test-check-power-fails test-check-clock-skew-fails
+checks: check-gating check-xprop check-power check-clock-skew
+test-checks: test-check-gating-fails test-check-xprop-fails test-check-power-fails test-check-clock-skew-fails
+PROJECT_CHECKS += checks test-checks check-bist-ir
 
 $(CHECK_DIR) $(CHECK_DIR)/tests $(CHECK_DIR)/power:
 	mkdir -p $@
@@ -100,3 +101,43 @@ test-check-power-fails: $(POWER_WORK)/activity.done $(POWER_SPEF) | $(CHECK_DIR)
 	  echo "power_ratios.tcl passed tests/cases/power_armed_full_load.tcl"; exit 1; fi
 	grep -E '^(POWER FAIL|FIGURE)' $(CHECK_DIR)/tests/power.log
 	grep -q '^POWER FAIL armed standard-cell power is 100.00% of full load' $(CHECK_DIR)/tests/power.log
+
+# Clock arrivals of the routed tree in every mode, one session per corner:
+# the skew of the CLK registers and each SRAM's clock lead as figures, and
+# every event output register within 0.5 ns of its edge's forwarded-clock
+# source in func, bist and capture. Before routing there is no tree worth
+# judging, so the check always reads the final database and its SPEF.
+SKEW_CORNERS := slow typ fast
+check-clock-skew: $(FINAL).odb $(foreach corner,$(SKEW_CORNERS),$(FINAL)_$(corner).spef) scripts/clock_skew.tcl \
+    $(SDC_FILES) | $(CHECK_DIR)
+	failed=0; \
+	for corner in $(SKEW_CORNERS); do \
+	  SKEW_ODB=$(FINAL).odb SKEW_SPEF=$(FINAL)_$$corner.spef SKEW_CORNER=$$corner \
+	    $(OPENROAD) scripts/clock_skew.tcl > $(CHECK_DIR)/clock_skew_$$corner.log 2>&1 || failed=1; \
+	  grep -E '^(CLOCK_SKEW|FIGURE)' $(CHECK_DIR)/clock_skew_$$corner.log || tail -5 $(CHECK_DIR)/clock_skew_$$corner.log; \
+	done; \
+	exit $$failed
+
+# A copy of the final database whose P2_FINE[3] register is clocked through
+# six more delay cells must fail. The copy keeps the final SPEF, so the new
+# nets carry no wire load.
+test-check-clock-skew-fails: $(FINAL).odb $(FINAL)_slow.spef scripts/clock_skew.tcl | $(CHECK_DIR)/tests
+	SKEW_ODB=$(FINAL).odb DAMAGED_ODB=$(CHECK_DIR)/tests/clock_skew_late_register.odb \
+	  $(OPENROAD) tests/cases/clock_skew_late_register.tcl > $(CHECK_DIR)/tests/clock_skew_damage.log 2>&1 \
+	  || { tail -5 $(CHECK_DIR)/tests/clock_skew_damage.log; exit 1; }
+	if SKEW_ODB=$(CHECK_DIR)/tests/clock_skew_late_register.odb SKEW_SPEF=$(FINAL)_slow.spef SKEW_CORNER=slow \
+	     $(OPENROAD) scripts/clock_skew.tcl > $(CHECK_DIR)/tests/clock_skew.log 2>&1; then \
+	  echo "clock_skew.tcl passed tests/cases/clock_skew_late_register.tcl"; exit 1; fi
+	grep -E '^CLOCK_SKEW FAIL' $(CHECK_DIR)/tests/clock_skew.log
+	grep -q -E '^CLOCK_SKEW FAIL func slow FCLK_N: [0-9]+ of 18 output registers more than 0.5 ns from the source, worst P2_FINE\[3\] clocked [3-9]\.[0-9]+ ns after it$$' \
+	  $(CHECK_DIR)/tests/clock_skew.log
+
+# Static drop with the memory BIST running, held to the full-load limit of 1.6%
+# per rail by the sign-off command's own power and ir checks on the bench's
+# bist run
+SIGNOFF ?= signoff
+check-bist-ir: $(FINAL).odb signoff/barograph_bist.toml | $(CHECK_DIR)
+	$(SIGNOFF) run signoff/barograph_bist.toml -D final=$(FINAL) --only power,ir -j 4 --out $(CHECK_DIR)/bist_ir
+	$(PYTHON) -c 'import json, sys; figures = json.load(open(sys.argv[1]))["figures"]; \
+	  [print(f"FIGURE bist_{name} {figures[name]:.4f}") for name in sys.argv[2:]]' \
+	  $(CHECK_DIR)/bist_ir/report.json power_mw ir_drop_pct ir_drop_mv workload_ns
