@@ -145,15 +145,11 @@ set clock_delay_cells {sg13g2_dlygate4sd1_1 0.40 sg13g2_buf_2 0.15}
 set sram_trim_cells {sg13g2_buf_2 0.15}
 set clock_balance_tolerance 0.06
 set clock_balance_margin 0.10
-set clock_balance_window 0.25
 
 # Event output window. Data less FCLK at the pads must stay within 0.55 to
 # 5.2 ns. Falling data at the fast corner binds hold and gets this much to spare.
 set window_hold_target 0.15
 set window_delay_cells {sg13g2_dlygate4sd1_1 0.12 sg13g2_buf_2 0.05}
-
-# ECO. Electrical repair runs on placement parasitics with this margin (%).
-set eco_electrical_margin 30
 
 # Routing. Fill cells carry no decap, which can break M1.b beside signal wires.
 set signal_layers {Metal1 Metal5}

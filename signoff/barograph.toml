@@ -3,10 +3,14 @@ include = "signoff/barograph.limits.toml"
 design = "design.json"
 patience = 4
 
+# -D final=PREFIX judges another final database and GDS
+[vars]
+final = "build/flow/final/barograph_chip"
+
 [files]
 synth = "build/flow/synth/barograph_chip.v"
-odb = "build/flow/final/barograph_chip.odb"
-gds = "build/flow/final/barograph_chip.gds"
+odb = "$final.odb"
+gds = "$final.gds"
 
 # Pad cells by corner
 [[corner]]

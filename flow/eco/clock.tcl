@@ -2,6 +2,7 @@
 # of them, at the slow corner and in capture mode, where the SPI registers run
 # on CLK through the clock mux
 source [file dirname [info script]]/../views.tcl
+source [file dirname [info script]]/eco_settings.tcl
 read_checkpoint $::env(INPUT_ODB) slow
 
 set ::clock_tree_built 1

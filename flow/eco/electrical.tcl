@@ -2,6 +2,7 @@
 # stand in for the routes here, because nets that repair adds would have no
 # extracted parasitics and read as unloaded; the margins cover the difference.
 source [file dirname [info script]]/../views.tcl
+source [file dirname [info script]]/eco_settings.tcl
 read_checkpoint $::env(INPUT_ODB) slow
 
 set sdc_mode func
