@@ -34,7 +34,7 @@ First review
      - In shift mode ``CS_N`` carries scan data, but ``CS_N`` high also cleared the SPI frame flops, so every 1 shifted in corrupted the chains.
      - serious
      - The ``CS_N`` frame reset is held off while ``TEST_MODE`` is 1.
-     - scan shift simulation of the final netlist through every chain, including the one fed from ``CS_N``
+     - ``make scan-shift`` on the final netlist of commit d422d45's flow: 256 bits through each of the four chains with no error, chain 1 from ``CS_N`` included (1,917 flops). With chain 1 cut at its head the same simulation fails, 121 of 256 bits wrong
    * - R5
      - A BIST start under armed or running pins overwrote their records, and a macro access next to an ``A_BIST_EN`` change is forbidden by the datasheet but invisible to timing.
      - serious
@@ -64,22 +64,22 @@ First review
      - The macro needs 0.84 to 0.94 ns of hold on its inputs at the slow corner, against about 0.35 ns of clock-to-output from the driving flop, on 700 to 900 inputs.
      - minor
      - The SRAM clock pins lead the register tree by about 0.5 ns, and delay cells cover the rest.
-     - hold slack at the macro pins at the slow and fast corners in the first full pass
+     - whole sign-off run W1 (runs, Whole sign-off run): worst hold at an SRAM pin +0.195 ns at slow and +0.088 ns at fast. The clock arrival check gives the SRAM clock 0.93 to 1.08 ns ahead of its input registers at slow and 0.40 to 0.48 ns at fast
    * - R11
      - March C- on all eight macros at once makes eight accesses a cycle, about 43 mW in the macros against 19 mW at full load, above the load that sets the drop limit.
      - minor
      - The BIST tests one pin's two macros at a time.
-     - static drop with the ``bist`` workload's activity, at most 1.6%
+     - ``make check-bist-ir``, the sign-off command's power and ir checks with the bench's ``bist`` run as the workload: 0.137% (1.64 mV) on the final database of run W1
    * - R12
      - With 0.3 and 0.05 ns of uncertainty the window for data less ``FCLK`` is 0.55 to 5.2 ns, and the output pad falls 0.3 ns faster than it rises at the fast corner, so an aim of 0.7 ns on rising data left falling data failing hold.
      - minor
      - Hold repair on the data side aims at derated slack on falling data at the fast corner.
-     - ``output_hold`` and ``output_setup`` in ``func`` at every corner in each full sign-off run
+     - ``output_hold`` and ``output_setup`` in ``func`` at every corner in run W1: output hold +0.132 ns at fast (``P2_FINE[3]``), output setup +0.997 ns at slow
    * - R13
      - About 0.49 mm2 of pin logic put a 170 um south band near 60% and the north band near 67% before the tree and repair, while the middle band stood near 5%.
      - minor
      - Each band's height is derived from its pins' area, and the middle band shrinks.
-     - the floorplan check's density of each pin region after placement
+     - the floorplan check after placement (``make check-floorplan``): the four pin regions at 63 to 64% density, each holding all its cells
 
 Second review
 -------------

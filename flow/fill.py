@@ -40,18 +40,19 @@ def edge_band(shapes, distance):
     return shapes.sized(um(distance)) - shapes.sized(-um(distance))
 
 
-# Fill shapes and their pitch: Activ squares of 3.4 um on a 5 um grid, GatPoly
-# bars of 5 by 1.4 um on a 10 by 2.5 um grid, as in the kit's own fill
-def fill_cell(name, number, width, height):
+# One fill cell holds an Activ square of 4 um and a GatPoly bar of 5 by 1.4 um
+# across it, on a 6 by 5 um grid. The bar runs 0.5 um past the square at each
+# end, as a gate does, because a bar that stopped inside a square broke the
+# end cap rule GFil.j.
+def fill_cell(name):
     cell = layout.create_cell(name)
-    cell.shapes(layout.layer(number, 22)).insert(pya.Box(0, 0, um(width), um(height)))
+    cell.shapes(layout.layer(1, 22)).insert(pya.Box(um(0.5), um(0.5), um(4.5), um(4.5)))
+    cell.shapes(layout.layer(5, 22)).insert(pya.Box(0, um(1.8), um(5.0), um(3.2)))
     return cell.cell_index()
 
 
-activ_cell = fill_cell("ACTIV_FILL", 1, 3.4, 3.4)
-gatpoly_cell = fill_cell("GATPOLY_FILL", 5, 5.0, 1.4)
-activ_step = pya.Box(0, 0, um(5.0), um(5.0))
-gatpoly_step = pya.Box(0, 0, um(10.0), um(2.5))
+fill_cell_index = fill_cell("ACTIV_GATPOLY_FILL")
+fill_step = pya.Box(0, 0, um(6.0), um(5.0))
 
 # Fill goes only inside the seal ring
 seal = region(39, 0, top.bbox()).merged()
@@ -60,7 +61,7 @@ inside = seal.holes()
 tile = um(250.0)
 context = um(5.0)
 box = top.bbox()
-placed = {"Activ": 0, "GatPoly": 0}
+placed = 0
 for x in range(box.left, box.right, tile):
     for y in range(box.bottom, box.top, tile):
         area = pya.Box(x, y, min(x + tile, box.right), min(y + tile, box.top))
@@ -87,12 +88,9 @@ for x in range(box.left, box.right, tile):
         if room.is_empty():
             continue
         before = top.child_instances()
-        top.fill_region(room, activ_cell, activ_step, pya.Point(box.left, box.bottom))
-        placed["Activ"] += top.child_instances() - before
-        before = top.child_instances()
-        top.fill_region(room, gatpoly_cell, gatpoly_step, pya.Point(box.left, box.bottom))
-        placed["GatPoly"] += top.child_instances() - before
-note(f"own fill: {placed['Activ']} Activ and {placed['GatPoly']} GatPoly arrays")
+        top.fill_region(room, fill_cell_index, fill_step, pya.Point(box.left, box.bottom))
+        placed += top.child_instances() - before
+note(f"own fill: {placed} arrays of Activ and GatPoly")
 
 # Global densities over the die, drawn shapes and fill together
 die_area = box.area()

@@ -60,3 +60,27 @@ Runs
      - 0
      - 0 router violations; LVS clean
      - 0.914 (placed cells, with tree and repair)
+   * - first ECO pass, sign-off without decks (eco.rst)
+     - final database
+     - -3.485 (capture); -1.413 (func)
+     -
+     - +0.000
+     - 0
+     - 0 router violations
+     - 0.919
+   * - second ECO pass, commit d422d45, whole run W1 on the filled GDS (eco.rst, signoff.rst)
+     - sealed, filled GDS
+     - -0.010 (capture); +0.197 (func)
+     - -0.010
+     - +0.012
+     - 0
+     - 0 router violations; LVS clean; DRC GFil.j 94,221 and M1Fil.h 1
+     - 0.921
+   * - trial third ECO pass, timing only (eco.rst)
+     - final database
+     - +0.112
+     -
+     - -0.141
+     - 0
+     - 1 antenna violation before its antenna stage
+     -

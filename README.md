@@ -4,39 +4,47 @@ Barograph-ETG is a four-pin event timing generator for tester channel cards. Eac
 
 ![Barograph-ETG after routing: pad ring, two SRAM rows, pin bands and the empty northeast keep-out](runs/barograph_routed.png)
 
-The routed chip from the first full pass, streamed with its seal ring (runs/route.rst).
+The final routed chip, streamed with its seal ring (runs/eco.rst, runs/signoff.rst).
 
 The specification is in `doc/`: the design (Barograph-ETG specification), the ports and registers (Barograph-ETG interface), integration notes for the card, and the review table. Run records are in `runs/`.
 
 ## Status
 
-The design is not signed off. The RTL passes its bench, coverage and mutants in CI, and the full-size design has been taken through scan, clock tree, routing and GDS once. The whole sign-off run on that first routed database (all checks but the decks, which ran separately) passed gatesim, equivalence, RTL match, structure, crossings, placement, macros, grid, antenna, power, IR drop, parasitics, corners, constraints, exceptions and LVS. A second run on the final database after the ECO stage passed routing as well and met hold everywhere. Setup on the MOSI input, capture-mode budgets, port-register skew and slew and capacitance limits still fail, and each stands in `signoff/pending` with its figure. DRC has run only on the GDS before fill.
+The design is not signed off. The whole sign-off run on the sealed and filled GDS of the full-size chip passes 25 checks, among them the bench on the final netlist, equivalence, RTL match, crossings, routing, antennas, power, IR drop and LVS. It fails one capture-mode output path by 0.01 ns, and leaves port skew, a few slew and capacitance limits and two DRC rules of the fill open. Each miss stands in `signoff/pending` with its figure, and runs/signoff.rst lists them by class.
 
-Routed figures come from two sign-off runs without the decks on databases of commit ceca500's flow: the first routed database, and the final database after the ECO stage.
+RTL freeze: the RTL is frozen at commit 8b333cf, and has not changed since. Coverage passes the command's bars in CI. An RTL change from here on names the report, review row or failing test that calls for it.
+
+Flat timing across a hierarchy does not apply: the chip is one level.
+
+The routed figures below come from the whole run W1 (`signoff run signoff/barograph.toml`, all checks) on the final database and filled GDS of commit d422d45's flow, whose clean rebuild (stopped in the ECO stage) gave the same netlist, clock tree and routes. The project's own checks ran on the same database (C1: `make checks test-checks check-bist-ir scan-shift`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, all pins at one event per cycle | 400 Mevents/s | 400 | bench `workload`, RTL and both netlists (gatesim) |
-| Start latency, every run that starts a pin | at most 8 cycles | 6 | bench, all runs |
-| Start latency spread between runs | 0 cycles | 0 | bench, all runs |
-| Logic cells (planned size, the project's own count) | about 31,000 | 34,052 without buffers, 37,198 with (prefix adders since the first synthesis) | synthesis in CI, runs/synth_size.rst |
-| Locked `cells` ceiling (1.5 times 62,000 for synthesis) | 93,000 | 34,038 logic cells | sign-off `size` |
-| Utilization at floorplan, core less keep-out | 52% | 52.0% | placement, runs/place.rst |
-| Setup at the slow corner, placed, ideal clocks | about -0.5 ns at this stage | WNS 0.000 ns, TNS 0.000 ns | placement in CI of commit ec0cc09, runs/place.rst |
-| Setup, routed, slow corner, OCV | 0 ns | -0.889 ns before the ECO stage; after it -1.413 ns in func, on the MOSI input path only (5 endpoints) | final database after the ECO stage |
-| Hold, routed, every corner | 0 ns | met in every mode and corner (worst +0.0001 ns, fast) | final database after the ECO stage |
-| Static IR drop per rail at full load | at most 1.6% | 0.38% | final database after the ECO stage, `workload` activity |
-| Total power at full load (typical) | none | 115.0 mW (first routed database: pads 77.3, SRAMs 12.2) | final database after the ECO stage |
-| Standard-cell power, all pins armed | at most 15% of full load | 5.30% (estimate at placement parasitics) | scripts/checks.mk on the clock-tree database |
-| Standard-cell power, one pin running | at most 40% of full load | 29.72% (estimate at placement parasitics) | scripts/checks.mk on the clock-tree database |
-| `CLK`-domain flops behind clock gates | at least 92% | 99.46% | scripts/gated_flops.tcl on the clock-tree netlist |
-| SRAM enabled only when it reads or writes | every cycle | RTL assertion in every bench run | bench |
-| Memory BIST on the final netlist | passes | passes on the first routed netlist (gatesim, run `bist`) | first routed database |
-| DRC and LVS | clean | LVS clean; DRC clean but for the density rules, which the GDS before fill breaks (83 markers); the filled GDS is not yet checked | first routed GDS, before fill |
-
-The power ratios rest on placement-estimate parasitics and are not yet figures of the routed design. RTL freeze is not declared yet.
-
-Flat timing across a hierarchy does not apply: the chip is one level.
+| Throughput, all pins at one event per cycle | 400 Mevents/s | 400 | bench `workload` on the RTL, and gatesim on both netlists, W1 |
+| Start latency, every run that starts a pin | at most 8 cycles | 6 | bench, all runs, W1 |
+| Start latency spread between runs | 0 cycles | 0 | bench, all runs, W1 |
+| Logic cells (planned size, the project's own count) | about 31,000 | 34,052 without buffers, 37,198 with | synthesis, runs/synth_size.rst |
+| Locked `cells` ceiling | 93,000 | 34,038 logic cells | W1 `size` |
+| Utilization at floorplan, core less keep-out | 52% | 52.0% | `make check-floorplan`, runs/place.rst |
+| Setup, every mode, slow corner, extracted, 5% OCV | 0 ns | func and bist +0.197, shift +17.03, capture -0.010 (`ERROR` scan-out) | W1 |
+| Setup, fast corner | 0 ns | func +3.013, capture +3.547 | W1 |
+| Hold, every mode, slow / fast corner | 0 ns | +0.134 / +0.012 | W1 |
+| Event outputs against `FCLK`, func, every corner | 0.55 to 5.2 ns window | output setup +0.997 ns at slow, output hold +0.132 ns at fast | W1 |
+| Port-register skew, slow / typical / fast | 0.5 ns | 0.748 / 0.488 / 0.316 | W1 `clocks` |
+| Clock-pin slew at typical | 150 ps | 119 ps | W1 `clocks` |
+| Slew and capacitance limits | none over | 4 pins over slew and 3 over capacitance at slow | W1 `electrical` |
+| Event output registers against their forwarded-clock gate | 0.5 ns | 1.90 to 2.41 ns at slow, 0.73 to 0.94 ns at fast | C1 `check-clock-skew` |
+| Static IR drop per rail at full load | at most 1.6% | 0.38% (4.57 mV) | W1 `ir` |
+| Static IR drop with the BIST running | at most 1.6% | 0.137% | C1 `check-bist-ir` |
+| Total power at full load (typical) | none | 115.0 mW (pads 77.3, SRAMs 12.2) | W1 `power` |
+| Standard-cell power, all pins armed | at most 15% of full load | 6.43% (1.646 of 25.613 mW) | C1 `check-power`, routed SPEF |
+| Standard-cell power, one pin running | at most 40% of full load | 30.48% (7.807 mW) | C1 `check-power`, routed SPEF |
+| `CLK`-domain flops behind clock gates | at least 92% | 99.46% | C1 `check-gating` |
+| No unknown control output after reset | none | 0 on the RTL and the final netlist | C1 `check-xprop` |
+| Scan shift through every chain | no error | 4 chains of 1,916 to 1,917 flops, 256 bits each, no error | C1 `scan-shift` |
+| Memory BIST on the final netlist | passes | passes | W1 `gatesim`, run `bist` |
+| LVS | clean | clean | W1 `lvs` |
+| DRC | clean | 2 rules: GFil.j (94,221 markers, own GatPoly fill ending inside Activ fill) and M1Fil.h (one 800 um window under 25% Metal1) | W1 `drc` |
 
 ## Tools
 
@@ -57,7 +65,8 @@ It runs `make ci`: `signoff run signoff/barograph.toml --only lock,design,bench,
 | `make synth`, `floorplan`, `scan`, `pdn`, `place` | flow stages, each redone when its inputs' content changes |
 | `make cts`, `route`, `eco`, `gds`, `views` | clock tree, routing, ECO, sealed and filled GDS, and the hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC) |
 | `make check-floorplan` | utilization, keep-out, pad sides and order, macro orientation and place, routing layers, scan swap |
-| `make checks` | the project's own checks: clock-gated share, four-state reset simulation, power ratios, scan shift |
+| `make checks` | the project's own checks: clock-gated share, four-state reset simulation, power ratios, clock arrivals of the routed tree |
+| `make scan-shift`, `check-bist-ir` | scan shift simulation of the final netlist, and static drop with the BIST running |
 | `make signoff` | every stage from a clean checkout, then the whole sign-off run and the own checks |
 | `make ci` | what CI runs |
 
