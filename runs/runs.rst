@@ -84,3 +84,11 @@ Runs
      - 0
      - 1 antenna violation before its antenna stage
      -
+   * - DRC run D2 on the final database refilled with the corrected fill (signoff.rst)
+     - sealed, filled GDS
+     -
+     -
+     -
+     -
+     - M1Fil.h 1
+     -

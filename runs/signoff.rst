@@ -101,4 +101,9 @@ The macro power in the BIST run (0.38 mW) looks low against the macro's energy p
 DRC of the fill
 ---------------
 
-The own Activ and GatPoly fill filled the same free area with squares and bars on different grids, so most bars stopped inside a square. The deck holds GatPoly fill over Activ fill to the end cap of a gate (GFil.j). The fill now places one cell with a 4 um Activ square and a 5 by 1.4 um GatPoly bar across it, 0.5 um past each side, on a 6 by 5 um grid. The one Metal1 window under 25% lies over the middle band and the SRAMs, where few cells stand.
+The own Activ and GatPoly fill filled the same free area with squares and bars on different grids, so most bars stopped inside a square. The deck holds GatPoly fill over Activ fill to the end cap of a gate (GFil.j). The fill now places one cell with a 4 um Activ square and a 5 by 1.4 um GatPoly bar across it, 0.5 um past each side, on a 6 by 5 um grid. The one Metal1 window under 25% lies over the middle band and the SRAMs, where few cells stand. Run D2 (``signoff run --only drc`` with ``-D final=`` on the same database, its merged GDS filled again by the corrected script, 64 minutes) left only the Metal1 window::
+
+    OPEN  drc          3 of 4 items passed, 3827 s
+            fail rule/M1Fil.h: 1 of '5.18. M1Fil.h: Min. Metal1 and Metal1:filler coverage ratio for any 800.0 x 800.0 µm2 chip area [%]: 25.00' at (1600.00, 800.00)
+
+Global densities after the new fill are Activ 42.7%, GatPoly 18.0% and Metal1 39.9%. The Metal1 window needs fill of our own in the middle band, since the kit's Metal1 fill leaves it under 25%.

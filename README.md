@@ -10,7 +10,7 @@ The specification is in `doc/`: the design (Barograph-ETG specification), the po
 
 ## Status
 
-The design is not signed off. The whole sign-off run on the sealed and filled GDS of the full-size chip passes 25 checks, among them the bench on the final netlist, equivalence, RTL match, crossings, routing, antennas, power, IR drop and LVS. It fails one capture-mode output path by 0.01 ns, and leaves port skew, a few slew and capacitance limits and two DRC rules of the fill open. Each miss stands in `signoff/pending` with its figure, and runs/signoff.rst lists them by class.
+The design is not signed off. The whole sign-off run on the sealed and filled GDS of the full-size chip passes 25 checks, among them the bench on the final netlist, equivalence, RTL match, crossings, routing, antennas, power, IR drop and LVS. It fails one capture-mode output path by 0.01 ns, and leaves port skew, a few slew and capacitance limits and one Metal1 density window open. Each miss stands in `signoff/pending` with its figure, and runs/signoff.rst lists them by class.
 
 RTL freeze: the RTL is frozen at commit 8b333cf, and has not changed since. Coverage passes the command's bars in CI. An RTL change from here on names the report, review row or failing test that calls for it.
 
@@ -44,7 +44,7 @@ The routed figures below come from the whole run W1 (`signoff run signoff/barogr
 | Scan shift through every chain | no error | 4 chains of 1,916 to 1,917 flops, 256 bits each, no error | C1 `scan-shift` |
 | Memory BIST on the final netlist | passes | passes | W1 `gatesim`, run `bist` |
 | LVS | clean | clean | W1 `lvs` |
-| DRC | clean | 2 rules: GFil.j (94,221 markers, own GatPoly fill ending inside Activ fill) and M1Fil.h (one 800 um window under 25% Metal1) | W1 `drc` |
+| DRC | clean | M1Fil.h in one 800 um window under 25% Metal1; every other rule clean (W1's GDS, filled before the fill was corrected, also broke GFil.j 94,221 times) | D2: `signoff run --only drc` on the final database refilled by flow/fill.py of commit 3e275e4 |
 
 ## Tools
 
