@@ -173,3 +173,7 @@ set droute_end_iter 64
 # scale their capacitance by 1.12 and 0.88, as the sign-off extraction does.
 set rcx_rules $kit_platform/rcx_patterns.rules
 set corner_rc_scale {slow {1.0 1.12} typ {1.0 1.0} fast {1.0 0.88}}
+
+# Wire capacitance (fF/um) that ECO sessions give nets the routed SPEF does
+# not annotate: the kit's signal wire estimate
+set eco_wire_cap_per_um 0.17

@@ -181,67 +181,6 @@ foreach chain $fill_order {
   }
 }
 
-# Each chain ends on the single shared flop nearest its scan-out pad, such as
-# the ERROR register beside its own pad. A chain that lacks it trades its own
-# flop furthest from that pad with the chain that holds it, so lengths stay.
-proc pad_distance {item pad} {
-  lassign [center $pad] x y
-  return [expr {abs([item_x $item] - $x) + abs([item_y $item] - $y)}]
-}
-set claimed {}
-for {set chain 0} {$chain < $chains} {incr chain} {
-  set pad [pad_of_port [lindex $scan_out_ports $chain]]
-  set best ""
-  foreach item $shared_items {
-    if {[llength $item] != 1 || $item in $claimed} continue
-    if {$best eq "" || [pad_distance $item $pad] < [pad_distance $best $pad]} {
-      set best $item
-    }
-  }
-  if {$best eq ""} continue
-  lappend claimed $best
-  if {$best in $shared_part($chain)} continue
-  for {set donor 0} {$donor < $chains} {incr donor} {
-    set index [lsearch -exact $shared_part($donor) $best]
-    if {$index >= 0} break
-  }
-  set furthest ""
-  foreach item $shared_part($chain) {
-    if {[llength $item] == 1 && $item ni $claimed && ($furthest eq "" || [pad_distance $item $pad] > [pad_distance $furthest $pad])} {
-      set furthest $item
-    }
-  }
-  set shared_part($donor) [lreplace $shared_part($donor) $index $index {*}[expr {$furthest eq "" ? {} : [list $furthest]}]]
-  if {$furthest ne ""} {
-    set shared_part($chain) [lsearch -all -inline -not -exact $shared_part($chain) $furthest]
-  }
-  lappend shared_part($chain) $best
-}
-
-# Nearest neighbour order for the SPI and shared flops, from a start point
-proc nearest_order {items x y} {
-  set order {}
-  while {[llength $items] > 0} {
-    set best 0
-    set best_distance -1
-    set index 0
-    foreach item $items {
-      set distance [expr {abs([item_x $item] - $x) + abs([item_y $item] - $y)}]
-      if {$best_distance < 0 || $distance < $best_distance} {
-        set best $index
-        set best_distance $distance
-      }
-      incr index
-    }
-    set item [lindex $items $best]
-    lappend order $item
-    set items [lreplace $items $best $best]
-    set x [item_x $item]
-    set y [item_y $item]
-  }
-  return $order
-}
-
 # Column strips across one half of a region, up and down in turn
 proc strip_order {items west_to_east} {
   set width [expr {round($::scan_strip_width * [[ord::get_db_block] getDbUnitsPerMicron])}]
@@ -285,6 +224,78 @@ proc region_order {items box} {
     }
   }
   return [concat [strip_order $inner 1] [strip_order $outer 0]]
+}
+
+# Each chain ends on the flop nearest its scan-out pad: the single shared flop
+# nearest it, such as the ERROR register beside its own pad, where that lies
+# nearer than the end of the chain's region, else the region's end. A chain
+# that ends on a shared flop it lacks trades its own flop furthest from that
+# pad with the chain that holds it, so lengths stay.
+proc pad_distance {item pad} {
+  lassign [center $pad] x y
+  return [expr {abs([item_x $item] - $x) + abs([item_y $item] - $y)}]
+}
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set region_part($chain) [region_order [dict get $region_items [lindex $scan_chain_regions $chain]] $region_box($chain)]
+}
+set claimed {}
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set pad [pad_of_port [lindex $scan_out_ports $chain]]
+  set best ""
+  foreach item $shared_items {
+    if {[llength $item] != 1 || $item in $claimed} continue
+    if {$best eq "" || [pad_distance $item $pad] < [pad_distance $best $pad]} {
+      set best $item
+    }
+  }
+  set region_end [lindex $region_part($chain) end]
+  set shared_last($chain) [expr {$best ne "" && [pad_distance $best $pad] < [pad_distance $region_end $pad]}]
+  puts [format "chain %d: region end %.0f um from %s, nearest shared flop %.0f um, ends on %s" $chain \
+    [expr {[pad_distance $region_end $pad] / double([$block getDbUnitsPerMicron])}] [lindex $scan_out_ports $chain] \
+    [expr {$best eq "" ? -1 : [pad_distance $best $pad] / double([$block getDbUnitsPerMicron])}] \
+    [expr {$shared_last($chain) ? "the shared flop" : "the region"}]]
+  if {!$shared_last($chain)} continue
+  lappend claimed $best
+  if {$best in $shared_part($chain)} continue
+  for {set donor 0} {$donor < $chains} {incr donor} {
+    set index [lsearch -exact $shared_part($donor) $best]
+    if {$index >= 0} break
+  }
+  set furthest ""
+  foreach item $shared_part($chain) {
+    if {[llength $item] == 1 && $item ni $claimed && ($furthest eq "" || [pad_distance $item $pad] > [pad_distance $furthest $pad])} {
+      set furthest $item
+    }
+  }
+  set shared_part($donor) [lreplace $shared_part($donor) $index $index {*}[expr {$furthest eq "" ? {} : [list $furthest]}]]
+  if {$furthest ne ""} {
+    set shared_part($chain) [lsearch -all -inline -not -exact $shared_part($chain) $furthest]
+  }
+  lappend shared_part($chain) $best
+}
+
+# Nearest neighbour order for the SPI and shared flops, from a start point
+proc nearest_order {items x y} {
+  set order {}
+  while {[llength $items] > 0} {
+    set best 0
+    set best_distance -1
+    set index 0
+    foreach item $items {
+      set distance [expr {abs([item_x $item] - $x) + abs([item_y $item] - $y)}]
+      if {$best_distance < 0 || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    set item [lindex $items $best]
+    lappend order $item
+    set items [lreplace $items $best $best]
+    set x [item_x $item]
+    set y [item_y $item]
+  }
+  return $order
 }
 
 # Cells added by the stitching
@@ -333,16 +344,27 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 
   set spi_order [nearest_order $spi_part($chain) $x $y]
   set region [lindex $scan_chain_regions $chain]
-  set region_part [region_order [dict get $region_items $region] $region_box($chain)]
+  set region_flops $region_part($chain)
 
-  # The shared flops come last, ordered back from the scan-out pad, so that
-  # the chain ends on the shared flop nearest that pad. The west scan-out pads
-  # lie over a millimetre from the west end of an east pin region, which cost
-  # the capture path through the test mux its setup margin.
-  lassign [center [pad_of_port $out_port]] out_x out_y
-  set shared_order [lreverse [nearest_order $shared_part($chain) $out_x $out_y]]
+  # Where the chain ends on a shared flop, the shared flops come last, ordered
+  # back from the scan-out pad. The west scan-out pads lie over a millimetre
+  # from the west end of an east pin region, which cost the capture path
+  # through the test mux its setup margin. Otherwise they come before the
+  # region, on from the last SPI flop or the scan-in pad.
+  if {$shared_last($chain)} {
+    lassign [center [pad_of_port $out_port]] out_x out_y
+    set shared_order [lreverse [nearest_order $shared_part($chain) $out_x $out_y]]
+    set parts [list $spi_order $region_flops $shared_order]
+  } else {
+    if {[llength $spi_order] > 0} {
+      set x [item_x [lindex $spi_order end]]
+      set y [item_y [lindex $spi_order end]]
+    }
+    set shared_order [nearest_order $shared_part($chain) $x $y]
+    set parts [list $spi_order $shared_order $region_flops]
+  }
   set order {}
-  foreach item [concat $spi_order $region_part $shared_order] {
+  foreach item [concat {*}$parts] {
     lappend order {*}$item
   }
 
@@ -413,7 +435,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 
   set line [format "chain %d in %s out %s length %d lockups %d spi %d shared %d region %s %d first %s last %s" \
     $chain $in_port $out_port [llength $order] $chain_lockups [item_size $spi_order] [item_size $shared_order] \
-    $region [item_size $region_part] [lindex $order 0] [lindex $order end]]
+    $region [item_size $region_flops] [lindex $order 0] [lindex $order end]]
   puts "SCAN $line"
   puts $report $line
   incr lockups $chain_lockups

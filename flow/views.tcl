@@ -189,7 +189,7 @@ proc ports_on_signal_layers {} {
 
 # Parasitics for an ECO session: each loaded corner's SPEF of the routed
 # database where the flow has extracted one, else the global routes. Nets that
-# earlier ECO sessions added have no SPEF entry and count as unloaded.
+# earlier ECO sessions added have no SPEF entry and get an estimated wire load.
 proc read_eco_parasitics {corners} {
   set read 0
   foreach corner $corners {
@@ -201,8 +201,88 @@ proc read_eco_parasitics {corners} {
   }
   if {$read == 0} {
     estimate_parasitics -global_routing
+  } else {
+    load_unannotated_nets
   }
   return $read
+}
+
+# Nets that an ECO session added, and clock nets that the SPEF names after an
+# instance, have no entry in the routed SPEF and would count as unloaded: each
+# such net gets a wire load from its pins' bounding box, stretched for its
+# pin count. Returns the number of nets loaded.
+proc load_unannotated_nets {} {
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set text [sta::redirect_string_end]
+  set in_list 0
+  set loaded 0
+  set total 0.0
+  foreach line [split $text "\n"] {
+    if {[regexp {^Found [0-9]+ unannotated drivers} $line]} {
+      set in_list 1
+      continue
+    }
+    if {[regexp {^Found [0-9]+ partially} $line]} {
+      break
+    }
+    if {!$in_list || ![regexp {^ (\S.*)$} $line -> name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin ne ""} {
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net eq ""} {
+        continue
+      }
+      set db_net [sta::sta_to_db_net $net]
+    } elseif {[get_ports -quiet $name] ne ""} {
+      set net [get_nets -quiet $name]
+      set db_net [[[ord::get_db_block] findBTerm $name] getNet]
+    } else {
+      error "load_unannotated_nets: driver $name not found"
+    }
+    set length [net_length_estimate $db_net]
+    if {$length <= 0} {
+      continue
+    }
+    set cap [expr {$length * $::eco_wire_cap_per_um}]
+    set_load [expr {$cap * 1e-3}] $net
+    set total [expr {$total + $cap}]
+    incr loaded
+  }
+  puts [format "ECO parasitics: %d unannotated nets loaded, %.0f fF in all" $loaded $total]
+  return $loaded
+}
+
+# Length (um) of a net estimated from its pins: half-perimeter of their
+# bounding box, stretched by 5% a pin beyond three
+proc net_length_estimate {net} {
+  if {$net eq "NULL"} {
+    return 0
+  }
+  set xs {}
+  set ys {}
+  foreach term [$net getITerms] {
+    set box [[$term getInst] getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  foreach term [$net getBTerms] {
+    set box [$term getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set pins [llength $xs]
+  if {$pins < 2} {
+    return 0
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+  set hpwl [expr {double([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / $dbu}]
+  set stretch [expr {1.0 + 0.05 * max(0, $pins - 3)}]
+  return [expr {$hpwl * $stretch}]
 }
 
 # Start and end of an ECO edit on the routed database: fill cells out and an
@@ -253,6 +333,17 @@ proc port_registers {} {
   foreach port [all_inputs] {
     if {[get_name $port] in {CLK SCLK RST_N SCAN_EN TEST_MODE}} continue
     lappend pins {*}[get_fanout -from $port -endpoints_only -flat]
+  }
+  # RST_N reaches the CLK reset synchronizer through its reset pin, and sign-off
+  # holds that register near the mean as well. The SPI registers that RST_N
+  # resets are port registers of the SPI pads already.
+  foreach pin [get_fanout -from [get_ports RST_N] -endpoints_only -flat] {
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    if {[$inst isBlock] || [$inst findITerm CLK] eq "NULL"} continue
+    set clocks [lmap clock [get_property [clock_pin_of $inst] clocks] {get_full_name $clock}]
+    if {"CLK" in $clocks} {
+      lappend pins $pin
+    }
   }
   foreach port [all_outputs] {
     foreach pin [get_fanin -to $port -startpoints_only -flat] {
