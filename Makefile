@@ -285,3 +285,9 @@ signoff-run: views
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)
 signoff: signoff-run $(PROJECT_CHECKS)
 .PHONY: signoff signoff-run
+# Some records read the stage databases as they stand and build none of them.
+# Under make signoff every check waits for the views, so that from an empty
+# build folder none of them starts before the stages that it reads.
+ifneq ($(filter signoff,$(MAKECMDGOALS)),)
+$(PROJECT_CHECKS): | views
+endif
