@@ -1,0 +1,166 @@
+# Hold stage: the last hold misses, judged on parasitics extracted from the
+# routed database of the ECO at every corner. The ECO sessions read the SPEF
+# of the routed stage, in which a net that an ECO session split keeps the
+# wire of the whole old net, so they read its driver as slower than it is.
+# Each data pin that misses hold at any corner gets delay cells in front of
+# it, one a round, where its setup slack allows. Only the new cells are
+# placed, and only their nets are routed again.
+source [file dirname [info script]]/views.tcl
+set final $::env(FLOW_DIR)/final/barograph_chip
+set reports $::env(FLOW_DIR)/reports
+set corners {slow typ fast}
+read_checkpoint $::env(INPUT_ODB) $corners
+set block [ord::get_db_block]
+
+set sdc_mode func
+set ::clock_tree_built 1
+source $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+foreach corner $corners {
+  read_spef -corner $corner $::env(FLOW_DIR)/eco/6_6_eco_$corner.spef
+}
+set_false_path -to [get_ports {P*_CODE* P*_FINE*}]
+
+# Hold slack a data pin must reach, and the setup slack a pin must have to
+# take another delay cell (one sg13g2_dlygate4sd1_1 is about 0.4 ns at slow)
+set target $hold_margin
+set setup_keep 1.0
+set hold_cell sg13g2_dlygate4sd1_1
+set rounds 6
+
+# Register data pins with hold slack under the target at any corner, each
+# with its worst slack and its pin
+proc hold_misses {} {
+  set misses {}
+  foreach corner $::corners {
+    foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 1000 \
+                    -endpoint_path_count 1 -slack_max $::target] {
+      set pin [get_property $path endpoint]
+      if {[get_property $pin is_port]} continue
+      set name [get_full_name $pin]
+      set slack [get_property $path slack]
+      if {![dict exists $misses $name] || $slack < [lindex [dict get $misses $name] 0]} {
+        dict set misses $name [list $slack $pin]
+      }
+    }
+  }
+  return $misses
+}
+
+proc worst_slack {corner min_max} {
+  set worst ""
+  foreach path [find_timing_paths -path_delay $min_max -corner $corner -group_path_count 1 -endpoint_path_count 1] {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  if {$worst eq ""} {
+    error "no $min_max paths at $corner"
+  }
+  return $worst
+}
+proc report_slack {label} {
+  foreach corner $::corners {
+    puts [format "HOLD %s %s: setup %.3f ns, hold %.3f ns" $label $corner \
+      [worst_slack $corner max] [worst_slack $corner min]]
+  }
+}
+
+report_slack before
+set misses [hold_misses]
+puts "HOLD [dict size $misses] data pins under $target ns"
+dict for {name entry} $misses {
+  puts [format "HOLD miss %s %.3f ns" $name [lindex $entry 0]]
+}
+
+# Edits inside an incremental global route, with the fill cells out
+set_routing_layers -signal Metal2-[lindex $signal_layers end] -clock Metal2-[lindex $signal_layers end]
+foreach {layer adjustment} $global_route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+remove_fillers
+global_route -start_incremental
+
+set master [[ord::get_db] findMaster $hold_cell]
+set added {}
+set touched {}
+set skipped {}
+for {set round 1} {$round <= $rounds && [dict size $misses] > 0} {incr round} {
+  set inserted 0
+  dict for {name entry} $misses {
+    if {$name in $skipped} continue
+    set pin [lindex $entry 1]
+    set setup [get_property $pin slack_max]
+    if {$setup < $setup_keep} {
+      puts [format "HOLD %s keeps %.3f ns of setup, no delay cell" $name $setup]
+      lappend skipped $name
+      continue
+    }
+    set term [sta::sta_to_db_pin $pin]
+    set inst [$term getInst]
+    set net [$term getNet]
+    set index [llength $added]
+    while {[$block findInst hold_delay_$index] ne "NULL" || [$block findNet hold_delay_${index}_net] ne "NULL"} {
+      incr index
+    }
+    set cell [odb::dbInst_create $block $master hold_delay_$index]
+    lassign [$inst getLocation] x y
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    if {[$inst getGroup] ne "NULL"} {
+      [$inst getGroup] addInst $cell
+    }
+    set new_net [odb::dbNet_create $block hold_delay_${index}_net]
+    $term disconnect
+    [$cell findITerm A] connect $net
+    [$cell findITerm X] connect $new_net
+    $term connect $new_net
+    lappend added $cell
+    lappend touched $net $new_net
+    incr inserted
+  }
+  load_unannotated_nets
+  set misses [hold_misses]
+  puts "HOLD round $round: $inserted delay cells, [dict size $misses] data pins still under $target ns"
+  if {$inserted == 0} break
+}
+
+# Only the new cells move: every other cell is locked while they are legalized
+set locked {}
+foreach inst [$block getInsts] {
+  if {$inst ni $added && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+global_route -end_incremental
+
+foreach net [lsort -unique $touched] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+detailed_route -droute_end_iter $droute_end_iter -verbose 1 -output_drc $reports/6_hold_drc.rpt
+foreach round {1 2 3} {
+  if {![check_antennas]} break
+  repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_ratio_margin
+  detailed_route -droute_end_iter $droute_end_iter -verbose 1 -output_drc $reports/6_hold_drc_$round.rpt
+}
+filler_placement $fill_cells
+check_placement -verbose
+puts "HOLD antennas: [check_antennas -report_file $reports/6_hold_antennas.txt] violations"
+puts "HOLD [llength $added] delay cells in all, [llength $skipped] data pins left for lack of setup slack"
+
+# Slack with the old extraction and the new short nets estimated
+load_unannotated_nets
+report_slack after
+
+global_connect
+write_db $final.odb
+write_def $final.def
+write_verilog -remove_cells $fill_cells $final.v
