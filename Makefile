@@ -156,23 +156,24 @@ $(ECO_DIR)/6_6_eco.odb: $(FLOW_DIR)/eco.stamp
 	rm -f $(FINAL).def $(FINAL).v
 	@grep -h -E '^(WINDOW|CLOCK|ECO)' $(FLOW_DIR)/logs/6_[1-6]_*.log
 
-# Hold: the last hold misses on the ECO's routed database, judged on its own
-# extraction at every corner and mended by delay cells, then the final names.
-# This writes the final database, DEF and netlist.
-$(eval $(call stamp,hold,$(ECO_DIR)/6_6_eco.odb flow/hold.tcl flow/final_names.tcl flow/handoff.tcl $(SDC_FILES) $(COMMON)))
-$(FINAL).odb: $(FLOW_DIR)/hold.stamp
+# Closing: the last slew, capacitance and hold misses on the ECO's routed
+# database, judged on its own extraction at every corner and mended by
+# buffers and delay cells, then the final names. This writes the final
+# database, DEF and netlist.
+$(eval $(call stamp,closing,$(ECO_DIR)/6_6_eco.odb flow/closing.tcl flow/final_names.tcl flow/handoff.tcl $(SDC_FILES) $(COMMON)))
+$(FINAL).odb: $(FLOW_DIR)/closing.stamp
 	for corner in slow typ fast; do \
 	  VIEW=spef CORNER=$$corner INPUT_ODB=$(ECO_DIR)/6_6_eco.odb SPEF=$(ECO_DIR)/6_6_eco_$$corner.spef \
 	    $(OPENROAD) flow/handoff.tcl > $(FLOW_DIR)/logs/6_7_spef_$$corner.log 2>&1 \
 	    || { tail -20 $(FLOW_DIR)/logs/6_7_spef_$$corner.log; exit 1; }; \
 	done
-	INPUT_ODB=$(ECO_DIR)/6_6_eco.odb $(OPENROAD) flow/hold.tcl > $(FLOW_DIR)/logs/6_7_hold.log 2>&1 \
-	  || { tail -20 $(FLOW_DIR)/logs/6_7_hold.log; exit 1; }
+	INPUT_ODB=$(ECO_DIR)/6_6_eco.odb $(OPENROAD) flow/closing.tcl > $(FLOW_DIR)/logs/6_7_closing.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/logs/6_7_closing.log; exit 1; }
 	$(OPENROAD) flow/final_names.tcl > $(FLOW_DIR)/logs/6_8_names.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/6_8_names.log; exit 1; }
-	@grep -h -E '^(HOLD|NAMES)' $(FLOW_DIR)/logs/6_[7-8]_*.log
+	@grep -h -E '^(CLOSING|NAMES)' $(FLOW_DIR)/logs/6_[7-8]_*.log
 $(FINAL).v $(FINAL).def: $(FINAL).odb
 eco: $(FINAL).odb
-hold: $(FINAL).odb
+closing: $(FINAL).odb
 netlist: $(FINAL).v
 
 # GDS: the kit's cell layouts and seal ring merged with the final DEF, then fill
@@ -240,7 +241,7 @@ test-scan-shift: $(FINAL).v
 	  echo "scan_shift passed a netlist with a cut chain"; exit 1; fi
 	grep -E '^(chain|SCAN_SHIFT)' $(FLOW_DIR)/tests/scan_cut.log
 .PHONY: scan-shift test-scan-shift
-.PHONY: cts grt route eco hold netlist netlist-pg gds lef spef lib sdc views
+.PHONY: cts grt route eco closing netlist netlist-pg gds lef spef lib sdc views
 
 # Floorplan and scan targets on the placed database
 check-floorplan: $(FLOW_DIR)/reports/3_place.done

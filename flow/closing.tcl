@@ -1,10 +1,12 @@
-# Hold stage: the last hold misses, judged on parasitics extracted from the
-# routed database of the ECO at every corner. The ECO sessions read the SPEF
-# of the routed stage, in which a net that an ECO session split keeps the
-# wire of the whole old net, so they read its driver as slower than it is.
-# Each data pin that misses hold at any corner gets delay cells in front of
-# it, one a round, where its setup slack allows. Only the new cells are
-# placed, and only their nets are routed again.
+# Closing stage: the last slew, capacitance and hold misses, judged on
+# parasitics extracted from the routed database of the ECO at every corner.
+# The ECO sessions read the SPEF of the routed stage, in which a net that an
+# ECO session split keeps the wire of the whole old net, so they read its
+# driver as slower than it is, and the ECO's electrical repair judged nets on
+# placement parasitics. A net over the slew or capacitance limit at slow gets
+# a buffer at its driver. Then each data pin that misses hold at any corner
+# gets delay cells in front of it, one a round, where its setup slack allows.
+# Only the new cells are placed, and only their nets are routed again.
 source [file dirname [info script]]/views.tcl
 set final $::env(FLOW_DIR)/final/barograph_chip
 set reports $::env(FLOW_DIR)/reports
@@ -27,6 +29,8 @@ set target $hold_margin
 set setup_keep 1.0
 set hold_cell sg13g2_dlygate4sd1_1
 set rounds 6
+# The buffer that takes over a net over the slew or capacitance limit
+set electrical_buffer sg13g2_buf_8
 
 # Register data pins with hold slack under the target at any corner, each
 # with its worst slack and its pin
@@ -62,16 +66,44 @@ proc worst_slack {corner min_max} {
 }
 proc report_slack {label} {
   foreach corner $::corners {
-    puts [format "HOLD %s %s: setup %.3f ns, hold %.3f ns" $label $corner \
+    puts [format "CLOSING %s %s: setup %.3f ns, hold %.3f ns" $label $corner \
       [worst_slack $corner max] [worst_slack $corner min]]
   }
 }
 
 report_slack before
-set misses [hold_misses]
-puts "HOLD [dict size $misses] data pins under $target ns"
-dict for {name entry} $misses {
-  puts [format "HOLD miss %s %.3f ns" $name [lindex $entry 0]]
+dict for {name entry} [hold_misses] {
+  puts [format "CLOSING miss %s %.3f ns" $name [lindex $entry 0]]
+}
+
+# Driver pins of nets over the slew or capacitance limit at slow, from the
+# violators that the checks list. The pads' pad pins stand under the limits
+# that sign-off gives them and are left out.
+proc electrical_drivers {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators -corner slow
+  set text [sta::redirect_string_end]
+  set drivers {}
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} continue
+    if {[string match u_pad_*/pad $name]} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      error "closing: violating pin $name not found"
+    }
+    if {[get_property $pin direction] ne "output"} {
+      set driver ""
+      foreach other [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+        set driver $other
+      }
+      if {$driver eq ""} {
+        error "closing: no driver for $name"
+      }
+      set pin $driver
+    }
+    dict set drivers [get_full_name $pin] $pin
+  }
+  return $drivers
 }
 
 # Edits inside an incremental global route, with the fill cells out
@@ -82,9 +114,44 @@ foreach {layer adjustment} $global_route_adjustments {
 remove_fillers
 global_route -start_incremental
 
-set master [[ord::get_db] findMaster $hold_cell]
 set added {}
 set touched {}
+
+# Electrical: a buffer beside each driver takes over the driver's net
+set drivers [electrical_drivers]
+puts "CLOSING [dict size $drivers] drivers over the slew or capacitance limit at slow"
+set index 0
+dict for {name pin} $drivers {
+  set term [sta::sta_to_db_pin $pin]
+  set inst [$term getInst]
+  set net [$term getNet]
+  set buffer_master $electrical_buffer
+  while {[$block findInst closing_buffer_$index] ne "NULL" || [$block findNet closing_buffer_${index}_in] ne "NULL"} {
+    incr index
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_master] closing_buffer_$index]
+  lassign [$inst getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  if {[$inst getGroup] ne "NULL"} {
+    [$inst getGroup] addInst $buffer
+  }
+  set new_net [odb::dbNet_create $block closing_buffer_${index}_in]
+  $term disconnect
+  $term connect $new_net
+  [$buffer findITerm A] connect $new_net
+  [$buffer findITerm X] connect $net
+  puts "CLOSING $name: $buffer_master closing_buffer_$index"
+  lappend added $buffer
+  lappend touched $net $new_net
+}
+load_unannotated_nets
+puts "CLOSING [dict size [electrical_drivers]] drivers still over the limits on estimated wires"
+
+# Hold
+set misses [hold_misses]
+puts "CLOSING [dict size $misses] data pins under $target ns"
+set master [[ord::get_db] findMaster $hold_cell]
 set skipped {}
 for {set round 1} {$round <= $rounds && [dict size $misses] > 0} {incr round} {
   set inserted 0
@@ -93,7 +160,7 @@ for {set round 1} {$round <= $rounds && [dict size $misses] > 0} {incr round} {
     set pin [lindex $entry 1]
     set setup [get_property $pin slack_max]
     if {$setup < $setup_keep} {
-      puts [format "HOLD %s keeps %.3f ns of setup, no delay cell" $name $setup]
+      puts [format "CLOSING %s keeps %.3f ns of setup, no delay cell" $name $setup]
       lappend skipped $name
       continue
     }
@@ -122,7 +189,7 @@ for {set round 1} {$round <= $rounds && [dict size $misses] > 0} {incr round} {
   }
   load_unannotated_nets
   set misses [hold_misses]
-  puts "HOLD round $round: $inserted delay cells, [dict size $misses] data pins still under $target ns"
+  puts "CLOSING round $round: $inserted delay cells, [dict size $misses] data pins still under $target ns"
   if {$inserted == 0} break
 }
 
@@ -145,16 +212,16 @@ foreach net [lsort -unique $touched] {
     odb::dbWire_destroy [$net getWire]
   }
 }
-detailed_route -droute_end_iter $droute_end_iter -verbose 1 -output_drc $reports/6_hold_drc.rpt
+detailed_route -droute_end_iter $droute_end_iter -verbose 1 -output_drc $reports/6_closing_drc.rpt
 foreach round {1 2 3} {
   if {![check_antennas]} break
   repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_ratio_margin
-  detailed_route -droute_end_iter $droute_end_iter -verbose 1 -output_drc $reports/6_hold_drc_$round.rpt
+  detailed_route -droute_end_iter $droute_end_iter -verbose 1 -output_drc $reports/6_closing_drc_$round.rpt
 }
 filler_placement $fill_cells
 check_placement -verbose
-puts "HOLD antennas: [check_antennas -report_file $reports/6_hold_antennas.txt] violations"
-puts "HOLD [llength $added] delay cells in all, [llength $skipped] data pins left for lack of setup slack"
+puts "CLOSING antennas: [check_antennas -report_file $reports/6_closing_antennas.txt] violations"
+puts "CLOSING [llength $added] cells in all, [dict size $drivers] of them buffers, [llength $skipped] data pins left for lack of setup slack"
 
 # Slack with the old extraction and the new short nets estimated
 load_unannotated_nets
