@@ -1,7 +1,7 @@
 Closure
 =======
 
-Run W1 (the whole sign-off run of commit d422d45's flow) left open the clock structure of the port registers, one capture-mode output path, a few slew and capacitance limits, one Metal1 density window and the own forwarded-clock check. Each was fixed in the stage that made it. Run S1 then rebuilt the chip in a fresh clone with an empty build folder: ``make eco`` at commit ff9c3ce, and ``make signoff`` at commit bd2be2b in the same folder. No input of a stage up to the ECO changed between the two commits, so make kept those stages, and the later commits added the fill, the own checks and the final net-name pass. This record gives the cause and fix of each class, and the figures of W1 and S1.
+Run W1 (the whole sign-off run of commit d422d45's flow) left open the clock structure of the port registers, one capture-mode output path, a few slew and capacitance limits, one Metal1 density window and the own forwarded-clock check. Each was fixed in the stage that made it. Run S1 then rebuilt the chip in a fresh clone with an empty build folder: ``make eco`` at commit ff9c3ce, and ``make signoff`` at commit bd2be2b in the same folder. No input of a stage up to the ECO changed between the two commits, so make kept those stages, and the later commits added the fill, the own checks and the final net-name pass. This record gives the cause and fix of each class, and the figures of W1 and S1. S1 left setup, hold, two capture-mode outputs, ``core_rst_n``'s port skew and a few slew and capacitance limits open. Run S2 closed them with the fixes and trials below, and gives SIGNOFF PASS.
 
 Clock structure
 ---------------
@@ -243,12 +243,185 @@ Chain 3 now ends on ``run``, the shared flop nearest ``P2_CODE[0]``, which still
 
 A trial ECO on S1's final database (T4) tried to repair timing on its own parasitics before routing again. ``repair_timing`` stopped with ``RSZ-0074`` (the global route of ``fanout7956``'s net reached 1 of its 5 pins) inside an incremental global route, and without one it stopped with ``EST-0104`` (inconsistent parasitics state) after reading the SPEF, and crashed (signal 11) on placement estimates. It changed nothing, and no result of it is used.
 
+Run S2: the fixes
+-----------------
+
+Each miss of S1 went back to the stage that made it:
+
+* ECO parasitics (flow/views.tcl, ``load_unannotated_nets``). After reading the routed SPEF, each ECO session lists the drivers that it leaves unannotated (``report_parasitic_annotation -report_unannotated``) and gives each such net a wire load from its pins' bounding box at the kit's 0.173 fF/um, stretched 5% for each pin beyond three. On S1's last ECO input the worst setup then reads -2.04 ns through ``fanout7956``, where the sessions had read +0.004.
+* ECO electrical margin from 30% to 45%. S1's ``acc_wdata[22]`` had at least 1.41 times the capacitance on its routes that placement parasitics gave it. Repair on the routed SPEF instead (trial T5) cannot see the wires of the nets that it splits: it put ``sg13g2_buf_1`` on 3 ns slews.
+* Scan chains (flow/stitch.tcl) end on the shared flop nearest the scan-out pad only where it lies nearer than the west end of the chain's region. In S2, chains 0 and 1 end on shared flops (547 and 233 um from ``MISO`` and ``ERROR``), and chains 2 and 3 end in their regions (584 and 482 um from ``P0_CODE[0]`` and ``P2_CODE[0]``, against 1,124 and 877 um for the nearest shared flop).
+* The port-register search (flow/views.tcl, ``port_registers``) takes in the ``CLK`` registers that ``RST_N`` reaches, that is ``core_rst_n``, so that the tree stage gives it a branch with its delay.
+* A closing stage after the ECO (flow/closing.tcl, ``make closing``). It extracts the ECO's routed database at slow, typical and fast. A net over the slew or capacitance limit at slow then gets an ``sg13g2_buf_8`` at its driver, and each data pin under 0.05 ns of hold at any corner gets an ``sg13g2_dlygate4sd1_1`` in front of it, one per round, while it keeps 1 ns of setup. Only the new cells are legalized, with every other cell locked, and only their nets are routed again. The ECO sessions judge a net that their electrical repair split with the wire of the whole old net, so they read its driver as slower than it is, and hold as better.
+* ``make signoff`` makes every own check wait for the views. From an empty build folder the area records started before the databases that they read existed. S1 ran ``make eco`` first, which is why this did not show.
+
+Trials on S1's routed database, with the commit of each change (sign-off ``--only slack,clocks,electrical`` on each final database):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - What ran
+     - Result
+   * - T5
+     - ECO electrical session on the routed SPEF, margin 10%
+     - 48 buffers on nets that then read as unloaded, with slews up to 3.02 ns on the estimated loads; not taken
+   * - T7
+     - the ECO sessions of commit 71fde93 (loads for unannotated nets, margin 45%)
+     - setup +0.010 ns, capture output setup met, slew and capacitance met; hold -0.141 ns at slow (``acc_wdata[19]`` to pin 3's SRAM 1 data register, 4 endpoints), port skew 0.783 ns (``core_rst_n``, whose tree is S1's)
+   * - T8
+     - the hold stage on T7's database
+     - 32 data pins under 0.05 ns on its extraction (worst -0.198 at slow), 45 delay cells in three rounds, 0 routing violations, 9 minutes; by sign-off hold +0.072 ns, setup +0.010, slew over on one net (``_0809_``, an ``sg13g2_a22oi_1``, which has no larger size, 555 um to ``_0811_``: 2.553 ns against 2.507)
+   * - T9
+     - the closing stage on T8's database
+     - one ``sg13g2_buf_8`` on ``_0809_``'s net; by sign-off setup +0.010 ns, hold +0.072, slew and capacitance met; only ``core_rst_n``'s port skew (S1's tree) left
+
+T7's hold miss shows the cause. Electrical repair put an ``sg13g2_buf_8`` (``wire8140``) on ``acc_wdata[19]``'s long net. By sign-off the register now drives 38 fF, and its data reaches pin 3's register 0.72 ns after the launching clock edge (3.09 ns), while the capturing clock arrives 1.35 ns later (4.44 ns), under the pin gate and two gates of the SRAM's arbiter. The ECO sessions still gave the register the whole old net's wire from the routed SPEF, so they read the path as slower and passed it.
+
+Run S2
+------
+
+Run S2 rebuilt the chip in a fresh clone of main with an empty build folder. ``make -k -j3 signoff`` started at commit 71fde93 and was stopped during the ECO stage, since trials T7 and T8 had shown hold misses that the ECO's sessions cannot see; make deleted the stage's unfinished database on the stop, so the ECO ran again in full. The clone was brought forward to commit f8f6a48 (the closing stage), and the same make ran again in the same folder. No input of a stage up to routing changed between the two commits, so make kept synthesis to routing, and the ECO and every later stage ran at f8f6a48. Commits aa67d10 and 18081df, which only empty ``signoff/pending``, came in before the sign-off run began. Sign-off's whole run gives SIGNOFF PASS for ``barograph``, with 28 checks passing (runs, Whole sign-off run).
+
+The stages on the way, from their logs:
+
+* Stitching: chains 0 and 1 end on ``even_edge`` and ``chip_error``, and chains 2 and 3 on the west end of pin 0's and pin 2's regions.
+* Clock tree stage: 7 port registers of ``CLK`` (``core_rst_n`` now among them), 5 with a branch of their own. The forwarded-clock branches end 0.23 ns after their gates.
+* Global route: 42 slew, 4 fan-out and 8 capacitance violations repaired with 54 buffers, no overflow.
+* ECO: the electrical session repaired 163 slew, 10 fan-out and 95 capacitance violations with 224 buffers on placement parasitics at 45%. The capture session read setup -1.620 ns and hold -0.543 ns with the loads of the nets it lacked, and repaired them to +0.024 and +0.050. The functional session read hold -0.157 ns, and repaired it to +0.050.
+* Closing: on its own extraction it read setup -0.028 ns, and hold -0.169 / -0.127 / -0.101 ns at slow / typical / fast. It put one ``sg13g2_buf_8`` on ``load_slew8011``'s net in pin 3 and 54 delay cells on 37 data pins in two rounds. Hold then read +0.063 / +0.053 / +0.050 ns, with 0 routing violations and 0 antenna violations after one repair round. Sign-off finds +0.170 ns of setup at slow where this stage's own extraction finds -0.028. The stage does not repair setup.
+
+S2 against S1, by sign-off's whole run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - S1
+     - S2
+   * - verdict
+     - SIGNOFF FAIL, 24 passed
+     - SIGNOFF PASS, 28 passed
+   * - setup at slow, func, bist and capture (ns)
+     - -1.509 (69 endpoints)
+     - +0.170
+   * - setup at typical and fast, func (ns)
+     - +2.463, +2.966
+     - +2.502, +2.990
+   * - setup at slow, shift (ns)
+     - +15.338
+     - +16.235
+   * - hold at slow, typical and fast, every mode (ns)
+     - -0.012, -0.014, +0.000
+     - +0.127, +0.099, +0.070
+   * - capture output setup at slow (ns)
+     - -0.344 (``P2_CODE[0]``)
+     - +0.917 (all 38 met)
+   * - event outputs, func: output setup at slow, output hold at fast (ns)
+     - +1.016, +0.092
+     - +0.917, +0.112
+   * - port skew at slow, typical and fast, func (ns)
+     - 0.794, 0.517, pass
+     - 0.342, 0.235, 0.148
+   * - slew and capacitance misses
+     - 3 and 1 pins at slow
+     - none at any corner
+   * - event output registers after their forwarded-clock gate (own check, ns)
+     - +0.08 to +0.31 slow, +0.01 to +0.10 fast
+     - +0.11 to +0.35 slow, +0.06 to +0.21 typical, +0.02 to +0.11 fast
+   * - tree skew at slow (sign-off)
+     - 1.83
+     - 1.70
+   * - DRC, LVS
+     - 0 violations, 24 of 24
+     - 0 violations, 24 of 24
+   * - standard-cell area, final (mm2)
+     - 0.924
+     - 0.928
+   * - power at full load, static drop ``VDD`` / ``VSS``
+     - 115.5 mW, 0.41% / 0.30%
+     - 115.5 mW, 0.38% / 0.31%
+
+Standard-cell area of S2 by class in um2 (cell count), from ``make area-breakdown`` (run again at commit 3212786 on S2's databases):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - placement
+     - after the tree
+     - final
+   * - logic
+     - 231,873 (26,093)
+     - 231,889 (26,093)
+     - 232,089 (26,093)
+   * - flops and latches
+     - 486,882 (7,668)
+     - 486,887 (7,668)
+     - 486,903 (7,668)
+   * - clock gates
+     - 8,606 (279)
+     - 8,729 (283)
+     - 8,729 (283)
+   * - clock tree buffers
+     - 0
+     - 116,067 (3,014)
+     - 116,067 (3,014)
+   * - balancing delay cells
+     - 0
+     - 2,379 (237)
+     - 2,379 (237)
+   * - hold cells
+     - 0
+     - 15,219 (932)
+     - 18,902 (1,164)
+   * - window delay cells
+     - 0
+     - 6,191 (440)
+     - 6,944 (502)
+   * - repair buffers
+     - 46,343 (6,144)
+     - 46,456 (6,149)
+     - 50,992 (6,428)
+   * - ties
+     - 3,796 (523)
+     - 3,796 (523)
+     - 3,796 (523)
+   * - antenna diodes
+     - 0
+     - 0
+     - 1,089 (200)
+   * - standard cells in all
+     - 777,499 (40,707)
+     - 917,613 (45,339)
+     - 927,890 (46,112)
+
+Against S1's final database (923,922 um2), S2 has 3,968 um2 more: 2,119 in repair buffers (125 more, from the ECO's wider electrical margin and the closing buffer) and 1,772 in hold cells (115 more, 54 of them from the closing stage).
+
 Next
 ----
 
-The next pass moves the remaining fixes into the stages that make them, and needs one more clean run:
+* Trial T10 ran the clock tree stage on S2's placement with ``sg13g2_buf_2``, ``_4`` and ``_8`` alone and an ``sg13g2_buf_8`` root. The builder then took ``sg13g2_buf_8`` where it had taken ``sg13g2_buf_16``, with the same 3,014 tree buffers. At the end of the tree stage (``make area-breakdown`` on both databases, placement parasitics), against S2's own tree:
 
-* The ECO's electrical session goes, since the global route stage now repairs slew, capacitance and fan-out on the routes, or each later ECO session extracts the nets that earlier sessions added before it times the design.
-* Chain ends take a shared flop only when it lies nearer the scan-out pad than the region's last flop.
-* The tree stage's port-register search takes in ``RST_N`` for ``core_rst_n``, with its removal checks judged after the move.
-* The tree builder gets a smaller buffer list than ``sg13g2_buf_16`` alone, for area and clock power.
+  .. list-table::
+     :header-rows: 1
+
+     * - Class, um2 (cells)
+       - S2
+       - T10
+     * - clock tree
+       - 116,067 (3,014)
+       - 61,984 (3,014)
+     * - balancing delay cells
+       - 2,379 (237)
+       - 2,206 (215)
+     * - hold cells
+       - 15,219 (932)
+       - 11,496 (704)
+     * - standard cells in all
+       - 911,422
+       - 853,438
+
+  The mean arrival of the ``CLK`` registers went from 4.222 to 4.135 ns at slow, the latest pin register from 4.798 to 4.728 ns and the earliest shared register from 2.133 to 1.959 ns, and both forwarded-clock branches stay within 0.25 ns of their gates. T10 stopped at the tree stage: its clock slews, routing and sign-off were not run, so it is the first change for the next clean run and is not in S2.
+* The port-register search takes in every register that ``RST_N`` reaches with ``CLK`` among its clocks. The SPI registers that it resets hang behind the SPI clock mux and carry ``CLK`` too, so S2's tree stage counted 92 SPI port registers where S1 counted 45, and balanced the mux against their mean. The search should take only registers whose one clock is ``CLK``.
+* The ECO's clock session runs in capture mode, where ``RST_N`` is held, so it does not see ``core_rst_n``; the tree stage alone balances it.

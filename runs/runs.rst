@@ -108,3 +108,51 @@ Runs
      -
      -
      -
+   * - trial T5, ECO electrical repair on S1's routed SPEF (closure.rst)
+     - ECO electrical session
+     -
+     -
+     -
+     -
+     -
+     -
+   * - trial T7, the ECO sessions of commit 71fde93 on S1's routed database (closure.rst)
+     - ECO, routed
+     - +0.010
+     -
+     - -0.141
+     - 0
+     - 0 router violations
+     -
+   * - trial T8, the hold stage on T7's database (closure.rst)
+     - hold stage, routed
+     - +0.010
+     -
+     - +0.072
+     - 0
+     - 0 router violations
+     -
+   * - trial T9, the closing stage on T8's database (closure.rst)
+     - closing stage, routed
+     - +0.010
+     -
+     - +0.072
+     - 0
+     - 0 router violations
+     -
+   * - trial T10, the clock tree stage with ``sg13g2_buf_2`` to ``_8`` on S2's placement (closure.rst)
+     - clock tree
+     -
+     -
+     -
+     -
+     -
+     - 0.853 (S2's tree: 0.911)
+   * - S2, ``make signoff`` from an empty build folder, commits 71fde93 and f8f6a48 (closure.rst, signoff.rst)
+     - sealed, filled GDS, SIGNOFF PASS
+     - +0.170 (func, bist and capture)
+     - 0
+     - +0.070
+     - 0
+     - 0 DRC (DRC and LVS clean), 0 router violations
+     - 0.928

@@ -1,6 +1,34 @@
 Whole sign-off run
 ==================
 
+Run S2
+------
+
+Run S2 is the whole sign-off run inside ``make signoff`` (``signoff run signoff/barograph.toml -j 8 --record``, ``build/flow/signoff_full``, about 60 minutes, 56 of them in DRC), on the final database, netlist and filled GDS that S2 rebuilt from an empty build folder: synthesis to routing at commit 71fde93, the ECO and every later stage at commit f8f6a48, and the sign-off run at commit 18081df, whose ``signoff/pending`` is empty (runs, Closure). It wrote runs/signoff.csv::
+
+    PASS  bench        16 of 16 items passed, 24 s
+    PASS  slack        84 of 84 items passed, 140 s
+    PASS  electrical   37 of 37 items passed, 134 s
+    PASS  clocks       26 of 26 items passed, 355 s
+    PASS  gatesim      24 of 24 items passed, 411 s
+    PASS  mutants      2 of 2 items passed, 712 s
+    PASS  lvs          24 of 24 items passed, 967 s
+    PASS  drc          3 of 3 items passed, 3346 s
+    SIGNOFF PASS barograph: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+The 28 passing checks are design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions and goals. Their worst items in ``func``::
+
+    setup/func/slow_1p08V_125C: 0.17007 ns (at least 0), u_core.g_pin[1].u_pin/state[1]$_DFFE_PN0P_/Q to u_core.g_pin[1].u_pin/g_subch[1].u_subch_gate.u_gate/GATE
+    hold/func/fast_1p32V_m40C: 0.069943 ns (at least 0), u_core.g_pin[0].u_pin/g_subch[1].u_reader.paused$_DFF_PN0_/Q to u_core.g_pin[0].u_pin/g_subch[1].u_fifo.slot[11]$_DFF_PN0_/SCD
+    output_setup/func/slow_1p08V_125C: 0.9172 ns (at least 0), u_core.g_pin[0].u_pin/fine[4]$_DFF_PN0_/Q to P0_FINE[4]
+    output_hold/func/fast_1p32V_m40C: 0.11217 ns (at least 0), u_core.g_pin[1].u_pin/fine[0]$_DFF_PN0_/Q to P1_FINE[0]
+    port_skew/func/slow_1p08V_125C/CLK: 0.342 ns (at most 0.5), u_core.core_rst_n$_DFF_PN0_/CLK at 3.218, mean 3.56; 0 of 39 port registers over
+    slew/func/typ_1p20V_25C: 100.63 ps (at most 150), u_core.cmd_stop[3]$_DFF_PN0_/CLK; 0 of 7668 pins over
+    slew/func/slow_1p08V_125C: 0 pins over
+    note: not counted: 914 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, ...)
+
+Power at full load is 115.5 mW (pads 77.3, SRAMs 12.2, clock 14.4) and the static drop 0.38% on ``VDD`` (4.56 mV) and 0.31% on ``VSS`` (3.67 mV). Every own check in the same ``make signoff`` passed, and each failing case failed as it must, except ``area-breakdown``: the closing stage's one buffer, ``closing_buffer_0``, fitted none of its classes (``AREA_BREAKDOWN FAIL final: 1 cells fit no class``), so make ended with status 2. Commit 3212786 counts such buffers as repair buffers, and ``make area-breakdown test-area-breakdown-fails`` then passed on S2's databases.
+
 Run S1
 ------
 

@@ -4,51 +4,57 @@ Barograph-ETG is a four-pin event timing generator for tester channel cards. Eac
 
 ![Barograph-ETG after routing: pad ring, two SRAM rows, pin bands and the empty northeast keep-out](runs/barograph_routed.png)
 
-The routed chip of run S1, streamed with its seal ring (runs/closure.rst).
+The routed chip of run S2, streamed with its seal ring (runs/closure.rst).
 
 The specification is in `doc/`: the design (Barograph-ETG specification), the ports and registers (Barograph-ETG interface), integration notes for the card with the pad order, the review table and the release note. Run records are in `runs/`.
 
 ## Status
 
-The design is not signed off. Run S1 rebuilt the whole chip from an empty build folder with `make signoff` (`make eco` at commit ff9c3ce, then `make signoff` at commit bd2be2b in the same folder, whose stage inputs up to the ECO were unchanged) and gave SIGNOFF FAIL: 24 checks pass, among them bench, gatesim on both netlists, equivalence, crossings, routing, antennas, power, IR drop, goals, LVS and every DRC rule. `slack` fails, `clocks` and `electrical` stay open, and `drc` failed only on a stale pending row for the Metal1 window, which it no longer finds (the row is gone). The clock structure is closed: every port register but the reset synchronizer's output lies within 0.5 ns of the mean clock arrival, and the event output registers leave within 0.31 ns of their forwarded clock at every corner. The scan-out path to `ERROR`, the Metal1 density window and the forwarded-clock check of W1 are closed too. Setup at the slow corner regressed to -1.509 ns, because the ECO stage's electrical repair added two weak fan-out buffers on the pin-state net that the later ECO timing sessions could not see. Each miss stands in `signoff/pending` with its figure and cause, and runs/closure.rst gives the diagnosis and the next fix.
+The design is signed off: the whole `signoff run` of run S2 gives SIGNOFF PASS for `barograph` (28 checks pass, none fails, none is pending; lock, frozen, rebuilt, levels, faults and record do not apply to this level). Run S2 rebuilt the whole chip from an empty build folder in a fresh clone of main with `make -k -j3 signoff`:
 
-Release 1.0 is declared from this run (doc/release.rst): the hand-off views are built by `make views` from S1's final database, and the release is not signed off.
+* The make started at commit 71fde93 and was stopped during the ECO stage. The clone was then brought forward to commit f8f6a48, which adds the closing stage after the ECO, and the same `make -k -j3 signoff` ran again in the same folder. No input of a stage up to routing changed between the two commits, so make kept synthesis to routing, and the ECO and every later stage ran at f8f6a48.
+* Before the sign-off run began, commits aa67d10 and 18081df emptied `signoff/pending`, since trial T9 and S2's own timing showed that none of its rows would fail. They change no stage input.
+* Every own check in that make passed, and each failing case failed as it must, except one record: `area-breakdown` failed because the closing stage's one buffer fitted none of its classes. Commit 3212786 adds that class, and `make area-breakdown test-area-breakdown-fails` then passed on S2's databases.
+
+runs/closure.rst gives the causes and fixes by class, from W1 through S1 to S2, and the trials that led to them. runs/signoff.rst holds the run's lines.
+
+Release 1.1 is declared from this run (doc/release.rst): the hand-off views are built by `make views` from S2's final database.
 
 RTL freeze: the RTL is frozen at commit 8b333cf, and has not changed since. Flat timing across a hierarchy does not apply, since the chip is one level.
 
-Figures from run S1 (commit bd2be2b) unless a row names another run. Sign-off's own figures come from its whole run in `make signoff` (`build/flow/signoff_full`, recorded in runs/signoff.csv), the others from the project's own checks in the same `make signoff`.
+Figures from run S2 (commits 71fde93 and f8f6a48, above) unless a row names another run. Sign-off's own figures come from its whole run in `make signoff` (`build/flow/signoff_full`, recorded in runs/signoff.csv), the others from the project's own checks in the same `make signoff`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, all pins at one event per cycle | 400 Mevents/s | 400 | S1 bench `workload`, and gatesim on both netlists |
-| Start latency, every run that starts a pin | at most 8 cycles | 6 | S1 bench, all runs |
-| Start latency spread between runs | 0 cycles | 0 | S1 bench, all runs |
-| Logic cells (planned size, the project's own count) | about 31,000 | 34,052 without buffers, 37,198 with | S1 synthesis (`COUNT` lines) |
-| Locked `cells` ceiling | 93,000 | 34,038 logic cells, 45,883 placed cells | S1 `size` |
-| Die area (locked outline) | at most 6,976,200 um2 | 6,976,200 (3300 x 2114 um) | S1 `goals` |
-| Utilization at floorplan, core less keep-out | 52% | 52.0% | S1 `check-floorplan` |
-| Setup, slow corner, extracted, 5% OCV | 0 ns | func, bist and capture -1.509 (69 endpoints, pin-state to sub-channel gate enables), shift +15.34 | S1 `slack` |
-| Setup, typical and fast corners | 0 ns | func +2.463 and +2.966, capture +1.888 and +3.093 | S1 `slack` |
-| Hold, every mode, slow / typical / fast | 0 ns | -0.012 / -0.014 (one endpoint, `acc_wdata[26]` to an SRAM data register) / +0.000 | S1 `slack` |
-| Event outputs against `FCLK`, func, every corner | 0.55 to 5.2 ns window | data 0.64 to 4.17 ns after `FCLK` at the pads: output setup +1.030 ns at slow, output hold +0.093 ns at fast | S1, sign-off's timing of its final database before the net-name pass (integration notes) |
-| Capture-mode scan-out | strobe at the next `CLK` edge | `ERROR` met (+1.75 ns); `P2_CODE[0]` -0.344 ns from `run`, `P0_CODE[0]` -0.009 ns | S1 `slack` |
-| Port-register skew, slow / typical / fast | 0.5 ns | 0.794 / 0.517 / pass, all from `core_rst_n`; every other port register within 0.5 ns | S1 `clocks` |
-| Clock-pin slew at typical | 150 ps | 91 ps | S1 `clocks` |
-| Slew and capacitance limits | none over | 3 pins over slew (2.604 ns against 2.507 in pin 2's logic) and 1 over capacitance (`acc_wdata[22]`, 325.7 fF against 300) at slow | S1 `electrical` |
-| Event output registers against their forwarded-clock gate | 0.5 ns | +0.08 to +0.31 ns at slow, +0.05 to +0.19 at typical, +0.01 to +0.10 at fast | S1 `check-clock-skew` |
-| Static IR drop per rail at full load | at most 1.6% | `VDD` 0.41% (4.90 mV), `VSS` 0.30% (3.64 mV) | S1 `ir` |
-| Static drop per rail, own grid analysis, at full load and at 1.25 times it | 2% at 1.25 times | `VDD` 1.36% and 1.70%, `VSS` 0.60% and 0.75% | S1 `power-table` |
-| Static IR drop with the BIST running | at most 1.6% | 0.162% (1.95 mV) | S1 `check-bist-ir` |
-| Total power at full load (typical) | none | 115.5 mW (pads 77.3, SRAMs 12.2, clock 14.4) | S1 `power` |
-| Standard-cell power, all pins armed | at most 15% of full load | 7.05% (1.844 of 26.141 mW) | S1 `power-table`, routed SPEF |
-| Standard-cell power, one pin running | at most 40% of full load | 30.90% (8.076 mW) | S1 `power-table`, routed SPEF |
-| `CLK`-domain flops behind clock gates | at least 92% | 99.46% | S1 `check-gating` |
-| No unknown control output after reset | none | 0 on the RTL and the final netlist | S1 `check-xprop` |
-| Scan shift through every chain | no error | 4 chains of 1,916 to 1,917 flops, 256 bits each, no error | S1 `scan-shift` |
-| SRAM enabled only in cycles that read or write | 0 idle enabled cycles | 0 (8,872 enabled, all accessed, in `workload`) on the RTL and both netlists | S1 `check-sram-enable`, `check-sram-enable-netlists` |
-| Memory BIST | passes, and flags a faulty macro | passes on the final netlist; one inverted read bit flags exactly that macro on the RTL and the final netlist | S1 gatesim run `bist`, `bist-fault` (runs/bist.rst) |
-| LVS | clean | clean (24 of 24 items) | S1 `lvs` |
-| DRC | clean | clean, 0 violations (914 markers where bond pads meet their I/O cells, inside the kit's black boxes, are not counted by the command) | S1 `drc` |
+| Throughput, all pins at one event per cycle | 400 Mevents/s | 400 | S2 bench `workload`, and gatesim on both netlists |
+| Start latency, every run that starts a pin | at most 8 cycles | 6 | S2 bench, all runs |
+| Start latency spread between runs | 0 cycles | 0 | S2 bench, all runs |
+| Logic cells (planned size, the project's own count) | about 31,000 | 34,052 without buffers, 37,198 with | S2 synthesis (`COUNT` lines) |
+| Locked `cells` ceiling | 93,000 | 34,038 logic cells, 46,112 placed cells | S2 `size` |
+| Die area (locked outline) | at most 6,976,200 um2 | 6,976,200 (3300 x 2114 um) | S2 `goals` |
+| Utilization at floorplan, core less keep-out | 52% | 52.1% | S2 `check-floorplan` |
+| Setup, slow corner, extracted, 5% OCV | 0 ns | func, bist and capture +0.170 (pin 1's state to a sub-channel gate enable), shift +16.235 | S2 `slack` |
+| Setup, typical and fast corners | 0 ns | func +2.502 and +2.990, capture +2.619 and +3.517 | S2 `slack` |
+| Hold, every mode, slow / typical / fast | 0 ns | +0.127 / +0.099 / +0.070 | S2 `slack` |
+| Event outputs against `FCLK`, func, every corner | 0.55 to 5.2 ns window | output setup +0.917 ns at slow (`P0_FINE[4]`), output hold +0.112 ns at fast (`P1_FINE[0]`) | S2 `slack` (integration notes) |
+| Capture-mode scan-out | strobe at the next `CLK` edge | all 38 outputs met at slow, worst +0.917 ns; `ERROR` +1.742, `P0_CODE[0]` +1.033, `P2_CODE[0]` +1.143 | S2 `slack` |
+| Port-register skew, slow / typical / fast | 0.5 ns | 0.342 / 0.235 / 0.148 (`core_rst_n` the furthest, in func and bist); capture 0.285 / 0.172 / 0.104 | S2 `clocks` |
+| Clock-pin slew at typical | 150 ps | 100.6 ps | S2 `clocks` |
+| Slew and capacitance limits | none over | none over at any corner | S2 `electrical` |
+| Event output registers against their forwarded-clock gate | 0.5 ns | +0.11 to +0.35 ns at slow, +0.06 to +0.21 at typical, +0.02 to +0.11 at fast | S2 `check-clock-skew` |
+| Static IR drop per rail at full load | at most 1.6% | `VDD` 0.38% (4.56 mV), `VSS` 0.31% (3.67 mV) | S2 `ir` |
+| Static drop per rail, own grid analysis, at full load and at 1.25 times it | 2% at 1.25 times | `VDD` 1.18% and 1.47%, `VSS` 0.61% and 0.77% | S2 `power-table` |
+| Static IR drop with the BIST running | at most 1.6% | 0.134% (1.61 mV) | S2 `check-bist-ir` |
+| Total power at full load (typical) | none | 115.5 mW (pads 77.3, SRAMs 12.2, clock 14.4) | S2 `power` |
+| Standard-cell power, all pins armed | at most 15% of full load | 6.96% (1.819 of 26.143 mW) | S2 `power-table`, routed SPEF |
+| Standard-cell power, one pin running | at most 40% of full load | 30.96% (8.093 mW) | S2 `power-table`, routed SPEF |
+| `CLK`-domain flops behind clock gates | at least 92% | 99.46% | S2 `check-gating` |
+| No unknown control output after reset | none | 0 on the RTL and the final netlist | S2 `check-xprop` |
+| Scan shift through every chain | no error | 4 chains of 1,916 to 1,917 flops, 256 bits each, no error | S2 `scan-shift` |
+| SRAM enabled only in cycles that read or write | 0 idle enabled cycles | 0 (8,872 enabled, all accessed, in `workload`) on the RTL and both netlists | S2 `check-sram-enable`, `check-sram-enable-netlists` |
+| Memory BIST | passes, and flags a faulty macro | passes on the final netlist; one inverted read bit flags exactly that macro on the RTL and the final netlist | S2 gatesim run `bist`, `bist-fault` (runs/bist.rst) |
+| LVS | clean | clean (24 of 24 items) | S2 `lvs` |
+| DRC | clean | clean, 0 violations (914 markers where bond pads meet their I/O cells, inside the kit's black boxes, are not counted by the command) | S2 `drc` |
 
 ## Tools
 
@@ -67,7 +73,7 @@ It runs `make ci`: `signoff run signoff/barograph.toml --only lock,design,bench,
 | Target | What it does |
 |---|---|
 | `make synth`, `floorplan`, `scan`, `pdn`, `place` | flow stages, each redone when its inputs' content changes |
-| `make cts`, `grt`, `route`, `eco` | clock tree and event output window, global and detailed routing, the ECO stage on the routed database |
+| `make cts`, `grt`, `route`, `eco`, `closing` | clock tree and event output window, global and detailed routing, the ECO stage on the routed database, and the closing stage (last slew, capacitance and hold misses on the ECO database's own extraction) that writes the final database |
 | `make views` | every hand-off view below |
 | `make check-floorplan` | utilization, keep-out, pad sides and order, macro orientation and place, routing layers, scan swap, on the placed database |
 | `make check-floorplan-final` | keep-out free of cells and signal wires on Metal1 to Metal5, the four empty east pad sites, core supply pads on every edge, on the final database |
