@@ -50,7 +50,7 @@ $(FLOW_DIR)/2_1_floorplan.odb: $(FLOW_DIR)/floorplan.stamp | $(FLOW_DIR)/logs
 	  || { tail -20 $(FLOW_DIR)/logs/2_1_floorplan.log; exit 1; }
 floorplan: $(FLOW_DIR)/2_1_floorplan.odb
 
-$(eval $(call stamp,scan,$(FLOW_DIR)/2_1_floorplan.odb flow/scan.tcl $(COMMON)))
+$(eval $(call stamp,scan,$(FLOW_DIR)/2_1_floorplan.odb flow/scan.tcl flow/spare_cells.tcl $(COMMON)))
 $(FLOW_DIR)/2_2_scan.odb: $(FLOW_DIR)/scan.stamp
 	INPUT_ODB=$(FLOW_DIR)/2_1_floorplan.odb $(OPENROAD) flow/scan.tcl > $(FLOW_DIR)/logs/2_2_scan.log 2>&1 \
 	  || { tail -20 $(FLOW_DIR)/logs/2_2_scan.log; exit 1; }
@@ -295,7 +295,7 @@ ci: ci-function ci-flow ci-early
 # adds its checks to PROJECT_CHECKS. Run it with make -k, so that one failing
 # check does not hide the others.
 PROJECT_CHECKS := check-floorplan scan-shift test-scan-shift
--include scripts/checks.mk scripts/bench.mk scripts/bist.mk scripts/handoff.mk scripts/records.mk
+-include scripts/checks.mk scripts/bench.mk scripts/bist.mk scripts/handoff.mk scripts/records.mk scripts/spare.mk
 # The run records its figures in runs/signoff.csv.
 SIGNOFF_OUT ?= $(FLOW_DIR)/signoff_full
 SIGNOFF_JOBS ?= 8

@@ -258,3 +258,14 @@ Keep-out for the monitor
 The northeast corner of the core is kept for the process and temperature monitor of the next revision. In die coordinates the keep-out runs from (2664.48, 1477.98) to (2944.80, 1757.70) um, 280.32 um wide and 279.72 um high, and shares its north and east edges with the core. It carries a hard placement blockage and routing blockages on Metal1 to Metal5, and the standard-cell rows that reach its height stop at its west edge. On S2's final database ``make check-floorplan-final`` finds no cell, no SRAM and no routing shape of a signal net on Metal1 to Metal5 inside it. The three supply pads at the east end of the north edge (``VDD``, ``IOVSS`` and ``VSS``) stand above it, and no signal pad does. The core grid's TopMetal1 and TopMetal2 straps cross it.
 
 The fill does not leave the keep-out empty. flow/fill.py runs the kit's Metal and TopMetal fill over everything inside the seal ring, which puts dummy squares on Metal1 to Metal5, TopMetal1 and TopMetal2 wherever the drawn shapes leave room, and then places our own Activ and GatPoly fill in tiles over the same area. Neither step knows the keep-out, so the empty keep-out is filled densely like any other free area. Only our own Metal1 fill, which tops up Metal1 density windows that the kit's fill leaves short, stays out of the keep-out. A count of the shapes inside the keep-out in S2's filled GDS finds fill (datatype 22) on all nine of these layers, as it did in S1's and W1's. The fill belongs to no net. It must be removed from the keep-out before the monitor is placed, for example with no-fill shapes (datatype 23) over the keep-out on each layer, which both the kit's fill and ours respect.
+
+Spare cells
+-----------
+
+The core carries groups of spare cells for a metal-only fix. Each group holds two inverters (``sg13g2_inv_1``), a two-input NAND and NOR, an AND-OR-invert (``sg13g2_a21oi_1``), an XOR, a two-input multiplexer, a buffer and a scan flop with reset (``sg13g2_sdfrbpq_1``), and its instances are named ``spare_<group>_<function>``. Every input is tied low through the group's own ``sg13g2_tielo`` cells (``spare_<group>_tie_0`` to ``_2``, on the nets ``spare_<group>_low_0`` to ``_2``), and every output is unconnected. The groups stand on a grid of about 260 um, and no standard cell lies more than 200 um from the centre of a group.
+
+A fix takes the group nearest to the logic that it changes. Each input that the fix needs is cut from its tie net and wired to the functional net, and the outputs are free to be routed. Inputs that the fix leaves alone stay on their tie, so an unused cell draws no switching power. The spare flop is held in reset and has no clock, so a fix that uses it connects ``CLK`` to a nearby leaf of the clock tree and ``RESET_B`` to the core reset, and leaves ``SCE`` and ``SCD`` tied low, which keeps it out of the scan chains. The cells are placed, fixed and dont-touch, so the base layers do not change.
+
+``make check-spare-cells`` runs scripts/spare_cells.tcl on the final database. It fails when a standard cell lies farther than 200 um from every group, when a group lacks one of its functions, when a spare input is not driven by a tie cell or a spare output is connected, when a spare cell sits on a clock net or in the scan chain report, or when spare cells take 1.5% of the standard-cell area or more. ``make spare-list`` writes the table below, and ``make spare-image`` a picture of the layout with the groups highlighted.
+
+.. include:: spare_cells.rst

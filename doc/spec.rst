@@ -256,6 +256,15 @@ Each band's height comes from its logic. One pin takes 0.176 mm2 after the scan 
 
 The pad order is in the integration notes. Event outputs of pins 0 and 1 leave on the south edge with ``FCLK_S`` between them, and those of pins 2 and 3 on the north edge with ``FCLK_N``. The west edge carries the clock, reset, SPI, ``START``, the error flag and the test pins, with ``CLK`` in the middle.
 
+Spare cells
+~~~~~~~~~~~
+
+Groups of spare cells are spread over the core, so that a later functional fix can be made in metal alone. Each group holds two inverters, a two-input NAND and NOR, an AND-OR-invert (``sg13g2_a21oi_1``), an XOR, a two-input multiplexer, a buffer and a scan flop with reset (``sg13g2_sdfrbpq_1``). Every input is tied low by ``sg13g2_tielo`` cells, at most eight pins to a tie as the kit's fanout limit allows, so the flop is held in reset, and every output is left open. A group takes 160 um2 with its three ties, and spare cells must stay under 1.5% of the standard-cell area.
+
+Every standard cell must lie within 200 um of the centre of a group, measured in a straight line. No point lies farther than p/√2 from the nearest point of a square grid of pitch p, so the groups stand on a grid of at most 260 um, below the 283 um that 200 um allows, which leaves room to shift a group off a macro's halo or a region boundary onto free rows. On this core that gives 10 by 6 points at 259.0 x 233.7 um. The 9 points that fall on a macro are dropped, which leaves 51 groups, and any row left out of reach would get a group of its own.
+
+The groups are placed by the scan stage, after the flop swap, so their flops never enter the swap. Spare cells are named ``spare_<group>_<function>`` (for example ``spare_07_nand2`` and ``spare_07_tie_0``), are fixed in place and marked dont-touch, so that placement, repair and legalization leave them alone, and a group inside a pin region joins that region. The stitching skips them, so they are in no scan chain, and no clock reaches them.
+
 Power
 -----
 

@@ -34,7 +34,24 @@ if {[regexp {unconstrained endpoints?\.\n((?:  \S+\n?)+)} $setup_log -> listed]}
     }
   }
 }
-set other [regexp -all -line {^Warning: There (is|are) \d+ (unclocked|combinational loop|generated clock).*$} $setup_log]
+set other [regexp -all -line {^Warning: There (is|are) \d+ (combinational loop|generated clock).*$} $setup_log]
+
+# Spare flops have their clock pin on a tie cell, and they are the only
+# registers that may go unclocked
+set unclocked {}
+if {[regexp {unclocked register/latch pins?\.\n((?:  \S+\n?)+)} $setup_log -> listed]} {
+  foreach pin [split [string trim $listed] "\n"] {
+    set pin [string trim $pin]
+    if {![regexp {^spare_\d+_flop/CLK$} $pin]} {
+      lappend unclocked $pin
+    }
+  }
+} elseif {[regexp -line {^Warning: There (is|are) \d+ unclocked} $setup_log]} {
+  lappend unclocked "unclocked pins not listed"
+}
+if {[llength $unclocked] > 0} {
+  incr other
+}
 
 set report [open $::env(FLOW_DIR)/reports/3_place_$mode.constraints.txt w]
 puts $report $sdc_log
@@ -42,7 +59,7 @@ puts $report $setup_log
 close $report
 
 puts "MODE $mode unmatched [llength $unmatched] unconstrained [llength $unconstrained] other $other"
-foreach line [concat $unmatched [lrange $unconstrained 0 9]] {
+foreach line [concat $unmatched [lrange $unconstrained 0 9] [lrange $unclocked 0 9]] {
   puts "  $line"
 }
 if {[llength $unmatched] > 0 || [llength $unconstrained] > 0 || $other > 0} {

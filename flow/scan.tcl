@@ -106,5 +106,7 @@ foreach inst [$block getInsts] {
   }
 }
 
+source [file dirname [info script]]/spare_cells.tcl
+
 report_design_area
 write_db [stage_output 2_2_scan.odb]

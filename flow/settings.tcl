@@ -104,6 +104,21 @@ set scan_chains 4
 set scan_in_ports {MOSI CS_N SCLK START}
 set scan_out_ports {MISO ERROR P0_CODE[0] P2_CODE[0]}
 
+# Spare cells. Groups stand on a square grid no coarser than spare_pitch, so
+# that no standard cell lies more than spare_distance from a group's centre. A
+# grid point with no free rows within spare_max_shift lies on a macro and is
+# dropped. Groups keep spare_gate_clearance from the spots where the clock tree
+# stage puts each pin's gates. Every input is held by a tie cell, at most
+# spare_tie_fanout pins a tie.
+set spare_distance 200.0
+set spare_pitch 260.0
+set spare_max_shift 65.0
+set spare_gate_clearance 30.0
+set spare_cells {inv_0 sg13g2_inv_1 inv_1 sg13g2_inv_1 nand2 sg13g2_nand2_1 nor2 sg13g2_nor2_1
+  a21oi sg13g2_a21oi_1 xor2 sg13g2_xor2_1 mux2 sg13g2_mux2_1 buf sg13g2_buf_1 flop sg13g2_sdfrbpq_1}
+set spare_tie {sg13g2_tielo L_LO}
+set spare_tie_fanout 8
+
 # Stitching. Chain i enters on scan-in port i and ends in the pin region listed
 # for it. The SPI clock domain is split between the chains that enter on the SPI
 # pads, and the other shared flops go to the chains nearest to them.

@@ -54,11 +54,11 @@ proc core_net {pad pin} {
   return $net
 }
 
-# Scan flops, their domains and places
+# Scan flops, their domains and places. Spare flops stay out of the chains.
 set flops {}
 set domains {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ni $scan_masters} continue
+  if {[[$inst getMaster] getName] ni $scan_masters || [string match spare_* [$inst getName]]} continue
   set name [$inst getName]
   set group [$inst getGroup]
   dict set flops $name inst $inst

@@ -21,6 +21,9 @@ set name_classes {
 # added by the clock stage (the SRAM clock leads), so it joins the tree.
 set clock_net_masters {sg13g2_buf_* sg13g2_dlygate*}
 
+# Spare cells go by their name prefix, whatever their master
+set spare_prefix spare_*
+
 # Every other cell goes by master
 set master_classes {
   fill       {sg13g2_fill_* sg13g2_decap_*}
@@ -35,7 +38,7 @@ set master_classes {
 
 # Report order and table rows. Fill, macros and the pad ring (pads, bond pads,
 # corners and pad fillers) stay out of the total.
-set standard_classes {logic flop clock_gate clock_tree balance hold window repair tie antenna other}
+set standard_classes {logic flop clock_gate clock_tree balance hold window repair tie antenna spare other}
 set titles {
   logic      "Logic"
   flop       "Flops and latches"
@@ -47,6 +50,7 @@ set titles {
   repair     "Repair buffers"
   tie        "Tie cells"
   antenna    "Antenna diodes"
+  spare      "Spare cells"
   other      "Other"
   total      "Standard cells"
   fill       "Fill cells"
@@ -95,6 +99,9 @@ proc class_of {inst} {
   }
   if {[string match PAD* $type] || [string match COVER* $type]} {
     return pad
+  }
+  if {[string match $::spare_prefix [local_name [$inst getName]]]} {
+    return spare
   }
   if {[matches $master_name $::buffer_masters]} {
     set name [local_name [$inst getName]]

@@ -403,7 +403,8 @@ foreach net [$block getNets] {
 }
 result [expr {[llength $high] == 0}] "no signal wire above [lindex $signal_layers end] [lrange $high 0 4]"
 
-# Scan: every flop swapped, one test enable, chains as planned once stitched
+# Scan: every flop swapped, one test enable, chains as planned once stitched.
+# Spare flops have every input on a tie cell and stay out of the chains.
 proc reaches_resets {net depth} {
   foreach load [$net getITerms] {
     if {[$load isOutputSignal]} continue
@@ -421,7 +422,12 @@ proc reaches_resets {net depth} {
 }
 set plain {}
 set scan_flops {}
+set spare_flops 0
 foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_flops [expr {[[$inst getMaster] getName] in [dict values $scan_flop_map]}]
+    continue
+  }
   set master [[$inst getMaster] getName]
   if {[dict exists $scan_flop_map $master]} {
     set output [$inst findITerm Q]
@@ -435,6 +441,7 @@ foreach inst [$block getInsts] {
   }
 }
 result [expr {[llength $plain] == 0}] "[llength $scan_flops] scan flops, [llength $plain] flops left without scan [lrange $plain 0 4]"
+puts "note  $spare_flops spare flops left out of the scan checks, which make check-spare-cells covers"
 proc source_net {net} {
   while {$net ne "NULL"} {
     set driver NULL

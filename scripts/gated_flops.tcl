@@ -85,7 +85,8 @@ proc clock_source {net} {
   return $result
 }
 
-# Flops by their clock source
+# Flops by their clock source. Spare flops have their clock pin on a tie cell
+# and are left out.
 set clk_flops 0
 set gated_flops 0
 set sclk_flops 0
@@ -94,7 +95,7 @@ array set ungated {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
   set iterm [sta::sta_to_db_pin $pin]
   set inst [$iterm getInst]
-  if {[[$inst getMaster] isBlock]} {
+  if {[[$inst getMaster] isBlock] || [string match spare_* [$inst getName]]} {
     continue
   }
   lassign [clock_source [$iterm getNet]] port gates reason

@@ -31,11 +31,12 @@ test-area-breakdown-fails:
 	  echo "area_breakdown.tcl passed tests/cases/area_unknown_cells.tcl"; exit 1; fi
 	grep -E '^AREA(_OTHER damaged| damaged other|_BREAKDOWN FAIL)' $(AREA_TEST_DIR)/unknown_cells.log
 	grep -q '^AREA damaged other 2 ' $(AREA_TEST_DIR)/unknown_cells.log
-	grep -q '^AREA_OTHER damaged sg13g2_buf_2 1 spare_buffer$$' $(AREA_TEST_DIR)/unknown_cells.log
-	grep -q '^AREA_OTHER damaged sg13g2_sighold 1 spare_keeper$$' $(AREA_TEST_DIR)/unknown_cells.log
+	grep -q '^AREA_OTHER damaged sg13g2_buf_2 1 stray_buffer$$' $(AREA_TEST_DIR)/unknown_cells.log
+	grep -q '^AREA_OTHER damaged sg13g2_sighold 1 stray_keeper$$' $(AREA_TEST_DIR)/unknown_cells.log
 	if AREA_DATABASES="place $(FLOW_DIR)/3_place.odb missing $(AREA_TEST_DIR)/missing.odb" \
 	     AREA_TABLE=$(AREA_TEST_DIR)/missing.rst \
 	     $(OPENROAD) scripts/area_breakdown.tcl > $(AREA_TEST_DIR)/missing.log 2>&1; then \
 	  echo "area_breakdown.tcl passed a missing database"; exit 1; fi
 	grep '^AREA_BREAKDOWN FAIL' $(AREA_TEST_DIR)/missing.log
 	grep -q '^AREA_BREAKDOWN FAIL missing: no file ' $(AREA_TEST_DIR)/missing.log
+
