@@ -300,7 +300,7 @@ PROJECT_CHECKS := check-floorplan scan-shift test-scan-shift
 SIGNOFF_OUT ?= $(FLOW_DIR)/signoff_full
 SIGNOFF_JOBS ?= 8
 signoff-run: views
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --release --record --out $(SIGNOFF_OUT)
 signoff: signoff-run $(PROJECT_CHECKS)
 .PHONY: signoff signoff-run
 # Some records read the stage databases as they stand and build none of them.

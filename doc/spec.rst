@@ -212,6 +212,41 @@ Every gate in the table except the forwarded clocks' is also open while the core
 
 Synthesis adds fine gates on register enables below them, so that at least 92% of ``CLK``-domain flops sit behind a gate. Each edge's output registers and its ``FCLK`` gate hang on one branch of the tree, balanced across the two pins of the edge, and registers on port paths stay within 250 ps of their mean arrival.
 
+Clock tree
+~~~~~~~~~~
+
+The flow builds the tree itself, one clock net at a time from the ``CLK`` pad down, and every net gets the same three kinds of buffer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Buffer
+     - Cell
+     - Drives
+     - Placed
+   * - root
+     - ``sg13g2_buf_2``, ``_4`` or ``_8`` for up to 2, 4 or 8 children
+     - the net's branches, leaves and clock gates
+     - beside the pad or gate that drives the net
+   * - branch
+     - ``sg13g2_buf_8``
+     - up to 8 leaves or clock gates
+     - at the centre of its children
+   * - leaf
+     - ``sg13g2_buf_4``
+     - up to 8 registers
+     - at the centre of its cluster
+   * - repeater
+     - ``sg13g2_buf_8``
+     - the next repeater or a child of the pad's root
+     - every 500 um along the route, on the net from the pad only
+
+Eight is the kit's fanout limit. A leaf sees about 8 x 2.7 fF of clock pins and up to 30 fF of wire, which an ``sg13g2_buf_4`` drives in about 0.2 ns at the slow corner, so nothing larger is needed at the bottom, where 1,100 of the 1,500 buffers are. Registers are split into as few clusters of at most eight as will do, of nearly equal size, by cutting along the longer side of their spread. A net has a branch level only when its leaves and gates would not fit on the root, which happens for the pin gates' nets and the pad's net.
+
+A register behind a fine gate sees, from the pad: the root of the pad's net, up to five repeaters and a branch, its coarse gate at a tap, that net's root and a branch, the fine gate, its root and a leaf. A register straight under a coarse gate or the pad skips a gate level. The clock nets route on Metal2 to Metal5 with the signals, and the kit's clock wire estimate is 2.49 ohm and 0.145 fF per um (0.162 fF at the slow corner). An ``sg13g2_buf_8`` (0.6 kohm of drive and 8 fF of input at the slow corner) driving 500 um of it and the next repeater takes about 0.19 ns and leaves a slew of about 0.12 ns. At 800 um the wire's own delay lifts the slew past 0.3 ns. The route from the pad to the far taps is about 2,500 um, so it takes five repeaters. No gated net spans more than about 1,000 um, and its root drives it without repeaters, which keeps the gated nets alike.
+
+Registers behind one gate and behind two, and taps near the pad and at the far end of the trunk, still arrive up to 1.9 ns apart at the slow corner. After the tree, every branch whose median register arrives more than 0.12 ns before the 90th percentile of all ``CLK`` register arrivals gets a chain of delay cells at its input, as high in the tree as the branches part, and registers that arrive later are left alone. The shared registers and those straight under a coarse gate are brought to the pin registers this way, with one chain for each branch. No delay cell sits at the root of the tree. The forwarded-clock branches and the port registers take their own delay cells for the port budget (see the integration notes).
+
 The forwarded clocks run continuously in functional mode: the card samples the last event of a run on the edge after it, so a forwarded clock that stopped with the pins would lose that event.
 
 The SPI logic is clocked by ``SCLK`` in ``func`` and ``bist`` and by ``CLK`` in ``shift`` and ``capture``, through ``clk_mux_cell`` selected by ``TEST_MODE``. ``MISO`` is launched on the rising edge on which the master samples the previous bit: launched on the falling edge, it would leave 6 ns for the input pad, the clock tree and a 3.4 ns output pad, against 26 ns now.

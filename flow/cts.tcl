@@ -76,23 +76,192 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Tree
-clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
-  -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
-  -sink_clustering_max_diameter $cts_cluster_diameter \
-  -distance_between_buffers $cts_buffer_distance \
-  -apply_ndr none -repair_clock_nets
+# Tree. Each clock net gets a tree of its own: registers in clusters of up to
+# tree_fanout under a leaf buffer, leaves under branch buffers as many at a
+# time, and clock gates on the net's root buffer, which sits beside the gate or
+# pad that drives the net. Only the net from the CLK pad is long enough for
+# repeaters, which stand every tree_repeater_distance along its routes to the
+# taps.
+proc sink_location {term} {
+  set box [[$term getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc output_of {inst} {
+  foreach term [$inst getITerms] {
+    if {[$term isOutputSignal]} {
+      return $term
+    }
+  }
+  return "NULL"
+}
+
+# Clock gates and the test clock mux start clock nets of their own
+proc starts_clock_net {inst} {
+  if {[$inst isBlock] || [$inst isPad]} {
+    return 0
+  }
+  return [expr {[$inst findITerm GCLK] ne "NULL" || [string match sg13g2_mux2* [[$inst getMaster] getName]]}]
+}
+
+# As few groups of at most size items as will do, of nearly equal size, cut
+# along the longer side of the items' spread
+proc split_groups {items size} {
+  set count [expr {([llength $items] + $size - 1) / $size}]
+  if {$count <= 1} {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+                   [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set items [lsort -integer -index $index $items]
+  set cut [expr {([llength $items] * ($count / 2) + $count - 1) / $count}]
+  return [concat [split_groups [lrange $items 0 $cut-1] $size] [split_groups [lrange $items $cut end] $size]]
+}
+
+proc centre_of {items} {
+  set x 0
+  set y 0
+  foreach item $items {
+    incr x [lindex $item 1]
+    incr y [lindex $item 2]
+  }
+  return [list [expr {$x / [llength $items]}] [expr {$y / [llength $items]}]]
+}
+
+proc tree_buffer {master location} {
+  set block [ord::get_db_block]
+  while {[$block findInst clkbuf_$::tree_buffers] ne "NULL"} {
+    incr ::tree_buffers
+  }
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] clkbuf_$::tree_buffers]
+  set core [$block getCoreArea]
+  lassign $location x y
+  $inst setLocation [expr {min(max($x, [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}] \
+    [expr {min(max($y, [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create $block clknet_$::tree_buffers]
+  $net setSigType CLOCK
+  [$inst findITerm X] connect $net
+  dict incr ::tree_count $master
+  return $inst
+}
+
+# A child input on a buffer's net, behind repeaters along an L-shaped route
+# where the net is the one from the pad
+proc attach {driver term repeat} {
+  lassign [$driver getLocation] x y
+  lassign [sink_location $term] to_x to_y
+  set step [expr {round($::tree_repeater_distance * [[ord::get_db_block] getDbUnitsPerMicron])}]
+  set net [[output_of $driver] getNet]
+  while {$repeat && abs($to_x - $x) + abs($to_y - $y) > $step} {
+    set move [expr {min($step, abs($to_x - $x))}]
+    set x [expr {$x + ($to_x > $x ? $move : -$move)}]
+    set rest [expr {min($step - $move, abs($to_y - $y))}]
+    set y [expr {$y + ($to_y > $y ? $rest : -$rest)}]
+    set repeater [tree_buffer $::tree_repeater_buffer [list $x $y]]
+    [$repeater findITerm A] connect $net
+    set net [[$repeater findITerm X] getNet]
+  }
+  $term disconnect
+  $term connect $net
+}
+
+proc build_clock_net {net repeat} {
+  set registers {}
+  set gates {}
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      set driver [$term getInst]
+    } elseif {[starts_clock_net [$term getInst]]} {
+      lappend gates [list $term {*}[sink_location $term]]
+    } else {
+      lappend registers [list $term {*}[sink_location $term]]
+    }
+  }
+  if {[llength $registers] + [llength $gates] <= 1} {
+    return
+  }
+
+  # Leaves, and branches over them while they outnumber the root's room
+  set tops {}
+  foreach group [split_groups $registers $::tree_fanout] {
+    set leaf [tree_buffer $::tree_leaf_buffer [centre_of $group]]
+    foreach item $group {
+      attach $leaf [lindex $item 0] 0
+    }
+    lappend tops [list [$leaf findITerm A] {*}[centre_of $group]]
+  }
+  set room [expr {$::tree_fanout - min([llength $gates], $::tree_fanout / 2)}]
+  while {[llength $tops] > $room} {
+    set branches {}
+    foreach group [split_groups $tops $::tree_fanout] {
+      set branch [tree_buffer $::tree_branch_buffer [centre_of $group]]
+      foreach item $group {
+        attach $branch [lindex $item 0] $repeat
+      }
+      lappend branches [list [$branch findITerm A] {*}[centre_of $group]]
+    }
+    set tops $branches
+    set room $::tree_fanout
+  }
+
+  # Gates beyond the root's room get branches of their own
+  if {[llength $gates] > $::tree_fanout - [llength $tops]} {
+    foreach group [split_groups $gates $::tree_fanout] {
+      set branch [tree_buffer $::tree_branch_buffer [centre_of $group]]
+      foreach item $group {
+        attach $branch [lindex $item 0] $repeat
+      }
+      lappend tops [list [$branch findITerm A] {*}[centre_of $group]]
+    }
+  } else {
+    set tops [concat $tops $gates]
+  }
+
+  # Root, sized to its fanout so that small nets are not faster than large ones
+  set master $::tree_root_buffer
+  foreach {limit size} $::tree_root_sizes {
+    if {[llength $tops] <= $limit} {
+      set master $size
+      break
+    }
+  }
+  set root [tree_buffer $master [$driver getLocation]]
+  foreach item $tops {
+    attach $root [lindex $item 0] $repeat
+  }
+  [$root findITerm A] connect $net
+}
+
+set tree_buffers 0
+set tree_count {}
+set clock_root [[[pad_of_port CLK] findITerm p2c] getNet]
+set pending [list $clock_root]
+while {[llength $pending] > 0} {
+  set pending [lassign $pending net]
+  foreach term [$net getITerms] {
+    set inst [$term getInst]
+    if {![$term isOutputSignal] && [starts_clock_net $inst] && [[output_of $inst] getNet] ne "NULL"} {
+      lappend pending [[output_of $inst] getNet]
+    }
+  }
+  build_clock_net $net [expr {$net eq $clock_root}]
+}
+puts "TREE buffers by master: $tree_count"
 
 adopt_into_regions
 detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Latency balancing. The tree builder balances each gated net on its own, and
-# its balancing across gates stops at the bond pad of CLK, so registers behind
-# one, two or three gates arrive up to 1.5 ns apart. Each branch of the tree
-# that ends early gets a chain of delay cells at its input, as high in the tree
-# as the branches part.
+# Latency balancing. Registers behind one, two or three gates, near the pad
+# or at the far taps, arrive up to 1.9 ns apart. Each branch of the tree whose
+# median register arrives more than clock_balance_tolerance before the target
+# gets a chain of delay cells at its input, as high in the tree as the branches
+# part. The target is a high quantile of all CLK register arrivals, so that a
+# few late registers do not pull the rest after them.
 proc clock_child {term} {
   set inst [$term getInst]
   set master [[$inst getMaster] getName]
@@ -110,31 +279,36 @@ proc clock_child {term} {
   }
   return {}
 }
-proc branch_arrival {net} {
+proc branch_arrivals {net} {
   if {[info exists ::branch_late([$net getId])]} {
     return $::branch_late([$net getId])
   }
-  set late -1.0
+  set arrivals {}
   foreach term [$net getITerms] {
     if {[$term isOutputSignal]} continue
     set child [clock_child $term]
     if {[llength $child] == 0} continue
     if {[lindex $child 0] eq "sink"} {
-      set late [expr {max($late, [get_property [lindex $child 1] arrival_max_rise])}]
+      lappend arrivals [get_property [lindex $child 1] arrival_max_rise]
     } else {
-      set late [expr {max($late, [branch_arrival [lindex $child 1]])}]
+      lappend arrivals {*}[branch_arrivals [lindex $child 1]]
     }
   }
-  set ::branch_late([$net getId]) $late
-  return $late
+  set ::branch_late([$net getId]) $arrivals
+  return $arrivals
+}
+proc quantile {values fraction} {
+  set values [lsort -real $values]
+  return [lindex $values [expr {int([llength $values] * $fraction)}]]
 }
 proc balance_branch {net target shift} {
   foreach term [$net getITerms] {
     if {[$term isOutputSignal]} continue
     set child [clock_child $term]
     if {[lindex $child 0] ne "node"} continue
-    set late [branch_arrival [lindex $child 1]]
-    if {$late < 0} continue
+    set arrivals [branch_arrivals [lindex $child 1]]
+    if {[llength $arrivals] == 0} continue
+    set late [quantile $arrivals 0.5]
     set need [expr {$target - $late - $shift}]
     set added 0.0
     if {$need > $::clock_balance_tolerance} {
@@ -144,11 +318,24 @@ proc balance_branch {net target shift} {
     balance_branch [lindex $child 1] $target [expr {$shift + $added}]
   }
 }
-set clock_root [[[pad_of_port CLK] findITerm p2c] getNet]
-set target [expr {[branch_arrival $clock_root] - $clock_balance_margin}]
+set target [quantile [lmap pin [clk_register_pins] {get_property $pin arrival_max_rise}] $clock_balance_quantile]
+
+# Balancing starts below the last buffer that the whole tree passes through,
+# since a delay there would only make every register later
+set balance_top $clock_root
+while 1 {
+  set children {}
+  foreach term [$balance_top getITerms] {
+    if {![$term isOutputSignal] && [llength [clock_child $term]] > 0} {
+      lappend children [clock_child $term]
+    }
+  }
+  if {[llength $children] != 1 || [lindex $children 0 0] ne "node"} break
+  set balance_top [lindex $children 0 1]
+}
 foreach pass {1 2} {
   array unset branch_late
-  balance_branch $clock_root $target 0.0
+  balance_branch $balance_top $target 0.0
   puts [format "clock balance pass %d: target %.3f ns, %d delay cells" $pass $target $delay_cells]
   adopt_into_regions
   detailed_placement
@@ -189,6 +376,7 @@ proc pin_register_mean {pin} {
   foreach clock_pin [all_registers -clock_pins] {
     set inst [[sta::sta_to_db_pin $clock_pin] getInst]
     if {[$inst isBlock] || [$inst getGroup] eq "NULL" || [[$inst getGroup] getName] ne "pin$pin"} continue
+    if {[llength [get_property $clock_pin clocks]] == 0} continue
     set sum [expr {$sum + [get_property $clock_pin arrival_max_rise]}]
     incr count
   }

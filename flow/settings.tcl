@@ -142,14 +142,18 @@ set place_density 0.62
 set setup_margin 0.05
 set hold_margin 0.05
 
-# Clock tree. Sink clusters and the buffer spacing on the way to them stay
-# within the kit's fanout limit of 8. The SRAM clock pins lead the registers of
-# their pin by sram_clock_lead (ns at the slow corner), for the macro's input hold.
-set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set cts_root_buffer sg13g2_buf_16
-set cts_cluster_size 8
-set cts_cluster_diameter 60
-set cts_buffer_distance 100
+# Clock tree, as planned in the specification (Clocks). A leaf or branch
+# buffer drives at most tree_fanout pins, the kit's fanout limit. Roots go by
+# their fanout, so that small gated nets are not faster than large ones. The
+# SRAM clock pins lead the registers of their pin by sram_clock_lead (ns at the
+# slow corner), for the macro's input hold.
+set tree_fanout 8
+set tree_leaf_buffer sg13g2_buf_4
+set tree_branch_buffer sg13g2_buf_8
+set tree_root_sizes {2 sg13g2_buf_2 4 sg13g2_buf_4 8 sg13g2_buf_8}
+set tree_root_buffer sg13g2_buf_16
+set tree_repeater_buffer sg13g2_buf_8
+set tree_repeater_distance 500
 set sram_clock_buffer sg13g2_buf_4
 set sram_clock_lead 0.5
 
@@ -163,12 +167,12 @@ set port_branch_buffer sg13g2_buf_2
 set port_balance_tolerance 0.15
 
 # Latency balancing after the tree: delay cells with their delay (ns at the
-# slow corner), the spread left alone, and how far below the latest branch the
-# target lies
+# slow corner), the spread left alone, and the quantile of the CLK register
+# arrivals that the branches are brought up to
 set clock_delay_cells {sg13g2_dlygate4sd1_1 0.40 sg13g2_buf_2 0.15}
 set sram_trim_cells {sg13g2_buf_2 0.15}
-set clock_balance_tolerance 0.06
-set clock_balance_margin 0.10
+set clock_balance_tolerance 0.12
+set clock_balance_quantile 0.9
 
 # Event output window. Data less FCLK at the pads must stay within 0.55 to
 # 5.2 ns. Falling data at the fast corner binds hold and gets this much to spare.

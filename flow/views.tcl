@@ -336,12 +336,13 @@ proc port_registers {} {
   }
   # RST_N reaches the CLK reset synchronizer through its reset pin, and sign-off
   # holds that register near the mean as well. The SPI registers that RST_N
-  # resets are port registers of the SPI pads already.
+  # resets also see CLK through the test clock mux, so only registers on CLK
+  # alone count here, and the SPI pads bring in their own port registers.
   foreach pin [get_fanout -from [get_ports RST_N] -endpoints_only -flat] {
     set inst [[sta::sta_to_db_pin $pin] getInst]
     if {[$inst isBlock] || [$inst findITerm CLK] eq "NULL"} continue
     set clocks [lmap clock [get_property [clock_pin_of $inst] clocks] {get_full_name $clock}]
-    if {"CLK" in $clocks} {
+    if {$clocks eq "CLK"} {
       lappend pins $pin
     }
   }
@@ -390,6 +391,7 @@ proc clock_group_summary {} {
   set late {}
   set early {}
   foreach pin [all_registers -clock_pins] {
+    if {[llength [get_property $pin clocks]] == 0} continue
     set group [clock_group_of $pin]
     dict lappend late $group [get_property $pin arrival_max_rise]
     dict lappend early $group [get_property $pin arrival_min_rise]

@@ -40,3 +40,24 @@ test-area-breakdown-fails:
 	grep '^AREA_BREAKDOWN FAIL' $(AREA_TEST_DIR)/missing.log
 	grep -q '^AREA_BREAKDOWN FAIL missing: no file ' $(AREA_TEST_DIR)/missing.log
 
+# Clock arrivals by group, the CLK registers' skew and insertion and the
+# tree's cells by size, on the final database at slow and fast. Like the area
+# breakdown, it reads the database and parasitics as they stand.
+.PHONY: clock-groups test-clock-groups-fails
+PROJECT_CHECKS += clock-groups test-clock-groups-fails
+clock-groups:
+	mkdir -p $(FLOW_DIR)/reports $(FLOW_DIR)/logs
+	for corner in slow fast; do \
+	  GROUPS_ODB=$(FLOW_DIR)/final/barograph_chip.odb GROUPS_SPEF=$(FLOW_DIR)/final/barograph_chip_$$corner.spef \
+	    GROUPS_CORNER=$$corner $(OPENROAD) scripts/clock_groups.tcl > $(FLOW_DIR)/logs/clock_groups_$$corner.log 2>&1 \
+	    || { grep '^CLOCK_GROUPS' $(FLOW_DIR)/logs/clock_groups_$$corner.log || tail -20 $(FLOW_DIR)/logs/clock_groups_$$corner.log; exit 1; }; \
+	  grep -E '^CLOCK' $(FLOW_DIR)/logs/clock_groups_$$corner.log | tee $(FLOW_DIR)/reports/clock_groups_$$corner.txt; \
+	done
+
+# Parasitics that do not exist must fail
+test-clock-groups-fails:
+	mkdir -p $(FLOW_DIR)/tests
+	if GROUPS_ODB=$(FLOW_DIR)/final/barograph_chip.odb GROUPS_SPEF=$(FLOW_DIR)/tests/missing.spef GROUPS_CORNER=slow \
+	     $(OPENROAD) scripts/clock_groups.tcl > $(FLOW_DIR)/tests/clock_groups_missing.log 2>&1; then \
+	  echo "clock_groups.tcl passed missing parasitics"; exit 1; fi
+	grep '^CLOCK_GROUPS FAIL GROUPS_SPEF' $(FLOW_DIR)/tests/clock_groups_missing.log
