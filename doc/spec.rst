@@ -215,7 +215,7 @@ Synthesis adds fine gates on register enables below them, so that at least 92% o
 Clock tree
 ~~~~~~~~~~
 
-The flow builds the tree itself, one clock net at a time from the ``CLK`` pad down, and every net gets the same three kinds of buffer:
+The flow builds the tree itself, one clock net at a time from the ``CLK`` pad down. Every net gets a root, branches where needed and leaves, and the pad's net gets repeaters as well:
 
 .. list-table::
    :header-rows: 1
@@ -239,13 +239,15 @@ The flow builds the tree itself, one clock net at a time from the ``CLK`` pad do
    * - repeater
      - ``sg13g2_buf_8``
      - the next repeater or a child of the pad's root
-     - every 500 um along the route, on the net from the pad only
+     - every 500 um along the route, on the pad's net only
 
 Eight is the kit's fanout limit. A leaf sees about 8 x 2.7 fF of clock pins and up to 30 fF of wire, which an ``sg13g2_buf_4`` drives in about 0.2 ns at the slow corner, so nothing larger is needed at the bottom, where 1,100 of the 1,500 buffers are. Registers are split into as few clusters of at most eight as will do, of nearly equal size, by cutting along the longer side of their spread. A net has a branch level only when its leaves and gates would not fit on the root, which happens for the pin gates' nets and the pad's net.
 
-A register behind a fine gate sees, from the pad: the root of the pad's net, up to five repeaters and a branch, its coarse gate at a tap, that net's root and a branch, the fine gate, its root and a leaf. A register straight under a coarse gate or the pad skips a gate level. The clock nets route on Metal2 to Metal5 with the signals, and the kit's clock wire estimate is 2.49 ohm and 0.145 fF per um (0.162 fF at the slow corner). An ``sg13g2_buf_8`` (0.6 kohm of drive and 8 fF of input at the slow corner) driving 500 um of it and the next repeater takes about 0.19 ns and leaves a slew of about 0.12 ns. At 800 um the wire's own delay lifts the slew past 0.3 ns. The route from the pad to the far taps is about 2,500 um, so it takes five repeaters. No gated net spans more than about 1,000 um, and its root drives it without repeaters, which keeps the gated nets alike.
+On the pad's net, each pin's coarse gates hang on a tap buffer at the tap, and the four taps hang on one buffer at the centre of the core. The routes from the centre to the four taps are of about the same length, so the pins' gates see their clock within about 0.1 ns of one another at placement, where a trunk running east from the pad gave the far pins 0.5 ns more. The shared logic's gates and registers hang on the root beside the pad. A register behind a fine gate thus sees, from the pad: the root, repeaters, the centre buffer, more repeaters, its pin's tap buffer, its coarse gate, that net's root and a branch, the fine gate, its root and a leaf. A register straight under a coarse gate skips a gate level.
 
-Registers behind one gate and behind two, and taps near the pad and at the far end of the trunk, still arrive up to 1.9 ns apart at the slow corner. After the tree, every branch whose median register arrives more than 0.12 ns before the 90th percentile of all ``CLK`` register arrivals gets a chain of delay cells at its input, as high in the tree as the branches part, and registers that arrive later are left alone. The shared registers and those straight under a coarse gate are brought to the pin registers this way, with one chain for each branch. No delay cell sits at the root of the tree. The forwarded-clock branches and the port registers take their own delay cells for the port budget (see the integration notes).
+The clock nets route on Metal2 to Metal5 with the signals, and the kit's clock wire estimate is 2.49 ohm and 0.145 fF per um (0.162 fF at the slow corner). An ``sg13g2_buf_8`` (0.6 kohm of drive and 8 fF of input at the slow corner) driving 500 um of it and the next repeater takes about 0.19 ns and leaves a slew of about 0.12 ns. At 800 um the wire's own delay lifts the slew past 0.3 ns. No gated net spans more than about 1,000 um, and its root drives it without repeaters, which keeps the gated nets alike.
+
+Registers behind one gate or two, and under small or large gated nets, still arrive a few tenths of a ns apart. After the tree, the branches are matched from the leaves up: below each node, a branch that ends more than 0.12 ns before the node's latest branch gets a chain of delay cells at its input, so that one chain serves every register under it. The shared registers are brought to the pin registers by a few chains on the root's branches. No delay cell sits above the tree's root. The SRAM clock buffers hang on the output of their pin gate's root buffer, since the gate itself cannot drive the wire to the macro. The forwarded-clock branches and the port registers take their own delay cells for the port budget (see the integration notes).
 
 The forwarded clocks run continuously in functional mode: the card samples the last event of a run on the edge after it, so a forwarded clock that stopped with the pins would lose that event.
 

@@ -207,6 +207,34 @@ proc build_clock_net {net repeat} {
     set room $::tree_fanout
   }
 
+  # On the pad's net, each pin's coarse gates hang on a tap buffer, and the
+  # taps on one buffer at the core's centre, so that the four pins see routes
+  # of about the same length
+  if {$repeat} {
+    set taps {}
+    set shared {}
+    foreach item $gates {
+      set group [[[lindex $item 0] getInst] getGroup]
+      if {$group eq "NULL"} {
+        lappend shared $item
+      } else {
+        dict lappend taps [$group getName] $item
+      }
+    }
+    set core [[ord::get_db_block] getCoreArea]
+    set centre_place [list [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]]
+    set centre [tree_buffer $::tree_branch_buffer $centre_place]
+    dict for {name items} $taps {
+      set tap [tree_buffer $::tree_branch_buffer [centre_of $items]]
+      foreach item $items {
+        attach $tap [lindex $item 0] 0
+      }
+      attach $centre [$tap findITerm A] 1
+    }
+    set gates $shared
+    lappend tops [list [$centre findITerm A] {*}$centre_place]
+  }
+
   # Gates beyond the root's room get branches of their own
   if {[llength $gates] > $::tree_fanout - [llength $tops]} {
     foreach group [split_groups $gates $::tree_fanout] {
@@ -256,12 +284,12 @@ detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Latency balancing. Registers behind one, two or three gates, near the pad
-# or at the far taps, arrive up to 1.9 ns apart. Each branch of the tree whose
-# median register arrives more than clock_balance_tolerance before the target
-# gets a chain of delay cells at its input, as high in the tree as the branches
-# part. The target is a high quantile of all CLK register arrivals, so that a
-# few late registers do not pull the rest after them.
+# Latency balancing, from the leaves up. Registers behind one gate or two,
+# and under small or large gated nets, still arrive a few tenths of a ns
+# apart. Below each node of the tree, every branch that ends more than
+# clock_balance_tolerance before the node's latest branch gets a chain of
+# delay cells at its input, so that branches are matched where they part and
+# one chain serves all the registers under it.
 proc clock_child {term} {
   set inst [$term getInst]
   set master [[$inst getMaster] getName]
@@ -279,46 +307,33 @@ proc clock_child {term} {
   }
   return {}
 }
-proc branch_arrivals {net} {
-  if {[info exists ::branch_late([$net getId])]} {
-    return $::branch_late([$net getId])
-  }
-  set arrivals {}
+
+# Returns the latest register arrival below a net, after matching its branches
+proc balance_branches {net} {
+  set latest -1.0
+  set branches {}
   foreach term [$net getITerms] {
     if {[$term isOutputSignal]} continue
     set child [clock_child $term]
     if {[llength $child] == 0} continue
     if {[lindex $child 0] eq "sink"} {
-      lappend arrivals [get_property [lindex $child 1] arrival_max_rise]
+      set latest [expr {max($latest, [dict get $::sink_arrival [get_full_name [lindex $child 1]]])}]
     } else {
-      lappend arrivals {*}[branch_arrivals [lindex $child 1]]
+      set arrival [balance_branches [lindex $child 1]]
+      if {$arrival >= 0} {
+        lappend branches [list $term $arrival]
+        set latest [expr {max($latest, $arrival)}]
+      }
     }
   }
-  set ::branch_late([$net getId]) $arrivals
-  return $arrivals
-}
-proc quantile {values fraction} {
-  set values [lsort -real $values]
-  return [lindex $values [expr {int([llength $values] * $fraction)}]]
-}
-proc balance_branch {net target shift} {
-  foreach term [$net getITerms] {
-    if {[$term isOutputSignal]} continue
-    set child [clock_child $term]
-    if {[lindex $child 0] ne "node"} continue
-    set arrivals [branch_arrivals [lindex $child 1]]
-    if {[llength $arrivals] == 0} continue
-    set late [quantile $arrivals 0.5]
-    set need [expr {$target - $late - $shift}]
-    set added 0.0
-    if {$need > $::clock_balance_tolerance} {
-      set cells [insert_delay $term $need]
-      set added [expr {$need * ($cells > 0)}]
+  foreach branch $branches {
+    lassign $branch term arrival
+    if {$latest - $arrival > $::clock_balance_tolerance} {
+      insert_delay $term [expr {$latest - $arrival}]
     }
-    balance_branch [lindex $child 1] $target [expr {$shift + $added}]
   }
+  return $latest
 }
-set target [quantile [lmap pin [clk_register_pins] {get_property $pin arrival_max_rise}] $clock_balance_quantile]
 
 # Balancing starts below the last buffer that the whole tree passes through,
 # since a delay there would only make every register later
@@ -334,16 +349,33 @@ while 1 {
   set balance_top [lindex $children 0 1]
 }
 foreach pass {1 2} {
-  array unset branch_late
-  balance_branch $balance_top $target 0.0
-  puts [format "clock balance pass %d: target %.3f ns, %d delay cells" $pass $target $delay_cells]
+  set sink_arrival {}
+  foreach pin [all_registers -clock_pins] {
+    dict set sink_arrival [get_full_name $pin] [get_property $pin arrival_max_rise]
+  }
+  set latest [balance_branches $balance_top]
+  puts [format "clock balance pass %d: latest %.3f ns, %d delay cells" $pass $latest $delay_cells]
   adopt_into_regions
   detailed_placement
   estimate_parasitics -placement
   set clock_balance_tolerance [expr {2 * $clock_balance_tolerance}]
 }
 
-# SRAM clocks: one buffer for each macro on its pin gate's output
+# SRAM clocks: one buffer for each macro on its pin gate's net. It hangs on the
+# output of the net's root buffer, since the gate itself is too weak for the
+# wire to the macro.
+proc root_net_of {net} {
+  set sinks {}
+  foreach term [$net getITerms] {
+    if {![$term isOutputSignal]} {
+      lappend sinks [$term getInst]
+    }
+  }
+  if {[llength $sinks] == 1 && [string match clkbuf_* [[lindex $sinks 0] getName]]} {
+    return [[output_of [lindex $sinks 0]] getNet]
+  }
+  return $net
+}
 set buffer_master [$db findMaster $sram_clock_buffer]
 dict for {name net_name} $sram_nets {
   set macro [$block findInst $name]
@@ -356,7 +388,7 @@ dict for {name net_name} $sram_nets {
     $buffer setLocation [$pin_box xMin] [expr {[[$macro getBBox] yMax] + 3 * $row_dbu}]
   }
   $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect [$block findNet $net_name]
+  [$buffer findITerm A] connect [root_net_of [$block findNet $net_name]]
   set lead_net [odb::dbNet_create $block "${buffer_name}_clk"]
   $lead_net setSigType CLOCK
   [$buffer findITerm X] connect $lead_net

@@ -167,12 +167,10 @@ set port_branch_buffer sg13g2_buf_2
 set port_balance_tolerance 0.15
 
 # Latency balancing after the tree: delay cells with their delay (ns at the
-# slow corner), the spread left alone, and the quantile of the CLK register
-# arrivals that the branches are brought up to
+# slow corner), and the spread between branches that is left alone
 set clock_delay_cells {sg13g2_dlygate4sd1_1 0.40 sg13g2_buf_2 0.15}
 set sram_trim_cells {sg13g2_buf_2 0.15}
 set clock_balance_tolerance 0.12
-set clock_balance_quantile 0.9
 
 # Event output window. Data less FCLK at the pads must stay within 0.55 to
 # 5.2 ns. Falling data at the fast corner binds hold and gets this much to spare.
