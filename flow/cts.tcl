@@ -193,7 +193,12 @@ proc build_clock_net {net repeat} {
     }
     lappend tops [list [$leaf findITerm A] {*}[centre_of $group]]
   }
+  # Where gates share the net, the leaves go under branches of their own, so
+  # that one chain of delay cells can hold them back to the gated registers
   set room [expr {$::tree_fanout - min([llength $gates], $::tree_fanout / 2)}]
+  if {[llength $gates] > 0 && [llength $tops] > 1} {
+    set room [expr {([llength $tops] + $::tree_fanout - 1) / $::tree_fanout}]
+  }
   while {[llength $tops] > $room} {
     set branches {}
     foreach group [split_groups $tops $::tree_fanout] {
