@@ -13,7 +13,9 @@ read_eco_parasitics slow
 report_wns
 set block [ord::get_db_block]
 
-# The cell that a register's clock net comes from, past buffers and delay cells
+# The cell that a register's clock net comes from, past buffers and delay
+# cells, and past the event output registers' copies of their pin gate to
+# their edge's branch buffer
 proc clock_driver {inst} {
   set net [[$inst findITerm CLK] getNet]
   while {1} {
@@ -22,6 +24,10 @@ proc clock_driver {inst} {
       if {[$term isOutputSignal]} {
         set driver [$term getInst]
       }
+    }
+    if {$driver ne "" && [string match fclk_*_out_gate_* [$driver getName]]} {
+      set net [[$driver findITerm CLK] getNet]
+      continue
     }
     if {$driver eq "" || ![regexp {^sg13g2_(buf|dlygate)} [[$driver getMaster] getName]] \
           || [string match port_branch_* [$driver getName]] || [string match fclk_*_branch_buffer [$driver getName]]} {
@@ -42,6 +48,8 @@ foreach register [port_registers] {
     lappend spi_registers $register
   } elseif {$offset < -$port_skew_allowance} {
     lappend early [list $register $driver [expr {-$offset}]]
+    puts [format "CLOCK %s %.3f ns before the mean, behind %s" [$register getName] [expr {-$offset}] \
+      [expr {$driver eq "" ? "the pad" : [$driver getName]}]]
   }
   if {$offset > $port_skew_allowance} {
     puts [format "CLOCK %s %.3f ns after the mean" [$register getName] $offset]
