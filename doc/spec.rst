@@ -247,7 +247,7 @@ On the pad's net, each pin's coarse gates hang on a tap buffer at the tap, and t
 
 The clock nets route on Metal2 to Metal5 with the signals, and the kit's clock wire estimate is 2.49 ohm and 0.145 fF per um (0.162 fF at the slow corner). An ``sg13g2_buf_8`` (0.6 kohm of drive and 8 fF of input at the slow corner) driving 500 um of it and the next repeater takes about 0.19 ns and leaves a slew of about 0.12 ns. At 800 um the wire's own delay lifts the slew past 0.3 ns. No gated net spans more than about 1,000 um, and its root drives it without repeaters, which keeps the gated nets alike.
 
-Registers behind one gate or two, and under small or large gated nets, still arrive a few tenths of a ns apart. After the tree, the branches are matched from the leaves up: below each node, a branch that ends more than 0.12 ns before the node's latest branch gets a chain of delay cells at its input, so that one chain serves every register under it. The shared registers are brought to the pin registers by a few chains on the root's branches. No delay cell sits above the tree's root. The SRAM clock buffers hang on the output of their pin gate's root buffer, since the gate itself cannot drive the wire to the macro. The forwarded-clock branches and the port registers take their own delay cells for the port budget (see the integration notes).
+Registers behind one gate or two, and under small or large gated nets, still arrive a few tenths of a ns apart. After the tree, the branches are matched from the leaves up: below each node, a branch that ends more than 0.12 ns before the node's latest branch gets a chain of delay cells at its input, so that one chain serves every register under it. The shared registers are brought to the pin registers by a few chains on the root's branches. No delay cell sits above the tree's root. The SRAMs' clock pins are off the tree while it is built and matched, and join it afterwards, each behind a buffer on the output of its pin gate's root buffer, since the gate itself cannot drive the wire to the macro. They lead their pin's registers by 0.5 to 0.9 ns at the slow corner, which covers much of the macro's input hold of up to 0.94 ns (design review finding R10), and a larger lead is trimmed to 0.9 ns. Trimming them to 0.5 ns cost 116 more hold cells at the tree stage. The forwarded-clock branches are built after the matching as well, where each edge's ``FCLK`` gate hangs on the pad's net, and they and the port registers take their own delay cells for the port budget (see the integration notes).
 
 The forwarded clocks run continuously in functional mode: the card samples the last event of a run on the edge after it, so a forwarded clock that stopped with the pins would lose that event.
 
@@ -296,7 +296,7 @@ The pad order is in the integration notes. Event outputs of pins 0 and 1 leave o
 Spare cells
 ~~~~~~~~~~~
 
-Groups of spare cells are spread over the core, so that a later functional fix can be made in metal alone. Each group holds two inverters, a two-input NAND and NOR, an AND-OR-invert (``sg13g2_a21oi_1``), an XOR, a two-input multiplexer, a buffer and a scan flop with reset (``sg13g2_sdfrbpq_1``). Every input is tied low by ``sg13g2_tielo`` cells, at most eight pins to a tie as the kit's fanout limit allows, so the flop is held in reset, and every output is left open. A group takes 160 um2 with its three ties, and spare cells must stay under 1.5% of the standard-cell area.
+Groups of spare cells are spread over the core, so that a later functional fix can be made in metal alone. Each group holds two inverters, a two-input NAND and NOR, an AND-OR-invert (``sg13g2_a21oi_1``), an XOR, a two-input multiplexer, a buffer and a scan flop with reset (``sg13g2_sdfrbpq_1``). Every input is tied low by ``sg13g2_tielo`` cells, at most eight pins to a tie as the kit's fanout limit allows, so the flop is held in reset, and every output is left open. A group takes 160 um2 with its three ties, and spare cells must stay under 1.5% of the standard-cell area. They serve no function of this revision and are there for a metal-only fix on a later one, so the clock-gated share of flops leaves them out.
 
 Every standard cell must lie within 200 um of the centre of a group, measured in a straight line. No point lies farther than p/√2 from the nearest point of a square grid of pitch p, so the groups stand on a grid of at most 260 um, below the 283 um that 200 um allows, which leaves room to shift a group off a macro's halo or a region boundary onto free rows. On this core that gives 10 by 6 points at 259.0 x 233.7 um. The 9 points that fall on a macro are dropped, which leaves 51 groups, and any row left out of reach would get a group of its own.
 

@@ -353,6 +353,7 @@ while 1 {
   if {[llength $children] != 1 || [lindex $children 0 0] ne "node"} break
   set balance_top [lindex $children 0 1]
 }
+set base_tolerance $clock_balance_tolerance
 foreach pass {1 2} {
   set sink_arrival {}
   foreach pin [all_registers -clock_pins] {
@@ -365,6 +366,7 @@ foreach pass {1 2} {
   estimate_parasitics -placement
   set clock_balance_tolerance [expr {2 * $clock_balance_tolerance}]
 }
+set clock_balance_tolerance $base_tolerance
 
 # SRAM clocks: one buffer for each macro on its pin gate's net. It hangs on the
 # output of the net's root buffer, since the gate itself is too weak for the

@@ -145,8 +145,9 @@ set hold_margin 0.05
 # Clock tree, as planned in the specification (Clocks). A leaf or branch
 # buffer drives at most tree_fanout pins, the kit's fanout limit. Roots go by
 # their fanout, so that small gated nets are not faster than large ones. The
-# SRAM clock pins lead the registers of their pin by sram_clock_lead (ns at the
-# slow corner), for the macro's input hold.
+# SRAM clock pins lead the registers of their pin, for the macro's input hold of
+# up to 0.94 ns at slow, and a lead beyond sram_clock_lead (ns at the slow
+# corner) is trimmed.
 set tree_fanout 8
 set tree_leaf_buffer sg13g2_buf_4
 set tree_branch_buffer sg13g2_buf_8
@@ -155,7 +156,7 @@ set tree_root_buffer sg13g2_buf_16
 set tree_repeater_buffer sg13g2_buf_8
 set tree_repeater_distance 500
 set sram_clock_buffer sg13g2_buf_4
-set sram_clock_lead 0.5
+set sram_clock_lead 0.9
 
 # Forwarded-clock branches, one for each edge with the pins whose event
 # outputs it clocks, and the port registers' own branches
