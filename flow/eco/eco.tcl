@@ -3,6 +3,7 @@
 # antennas and fill, then the final database, DEF and netlist. Nothing is
 # extracted here, so that the final database keeps the router's patches.
 source [file dirname [info script]]/../views.tcl
+source [file dirname [info script]]/eco_settings.tcl
 read_checkpoint $::env(INPUT_ODB)
 set reports $::env(FLOW_DIR)/reports
 
@@ -20,8 +21,8 @@ set hold_before [sta::worst_slack_cmd min]
 puts [format "ECO func before: setup %.3f ns, hold %.3f ns" [sta::time_sta_ui $setup_before] [sta::time_sta_ui $hold_before]]
 
 eco_edit_begin
-if {$setup_before < 0} {
-  repair_timing -setup -setup_margin 0.0 -repair_tns 100
+if {[sta::time_sta_ui $setup_before] < $eco_setup_margin} {
+  repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
 }
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0.0
 eco_edit_end

@@ -9,3 +9,9 @@ set eco_electrical_margin 45
 
 # Port registers further than this (ns) from the mean clock arrival get delay
 set port_skew_allowance 0.35
+
+# Setup repair in the ECO sessions aims this far (ns) above zero. The sessions
+# read the routed stage's SPEF, and the ECO routes again from the global
+# routes afterwards: in run R3 the worst path read +0.015 ns there and -0.031
+# ns on the extraction of the final routes, with the same cell views.
+set eco_setup_margin 0.1

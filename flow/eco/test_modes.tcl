@@ -4,6 +4,7 @@
 # Capture comes first, so that the delay that hold needs in front of RST_N
 # stays within the recovery that capture's 10 ns allow.
 source [file dirname [info script]]/../views.tcl
+source [file dirname [info script]]/eco_settings.tcl
 read_checkpoint $::env(INPUT_ODB)
 set mode $::env(MODE)
 
@@ -44,8 +45,8 @@ foreach name $held {
   set_dont_touch [get_nets $name]
 }
 
-if {$mode eq "capture" && $setup_before < 0} {
-  repair_timing -setup -setup_margin 0.0 -repair_tns 100
+if {$mode eq "capture" && [sta::time_sta_ui $setup_before] < $eco_setup_margin} {
+  repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
 }
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0.0
 foreach name $held {
