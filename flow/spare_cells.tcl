@@ -191,7 +191,14 @@ proc add_group {spot} {
     $net setDoNotTouch 1
     incr tie
   }
+  # Supplies first, since global_connect leaves dont-touch cells alone
   dict for {function inst} $cells {
+    foreach term [$inst getITerms] {
+      switch [[$term getMTerm] getSigType] {
+        POWER { $term connect [$block findNet VDD] }
+        GROUND { $term connect [$block findNet VSS] }
+      }
+    }
     $inst setDoNotTouch 1
   }
   lappend taken $box

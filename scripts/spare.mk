@@ -22,8 +22,8 @@ check-spare-cells:
 	  grep -E '^(SPARE_CELLS|FIGURE)' $(FLOW_DIR)/logs/spare_cells.log || tail -5 $(FLOW_DIR)/logs/spare_cells.log; exit 1; fi
 	grep -E '^(SPARE_CELLS|FIGURE)' $(FLOW_DIR)/logs/spare_cells.log
 
-# A copy of the database without group 00's XOR and with one spare input on a
-# functional net must fail
+# A copy of the database without group 00's XOR, with one spare input on a
+# functional net and one spare off its supply must fail
 SPARE_TEST_DIR := $(FLOW_DIR)/tests/spare
 test-check-spare-cells-fails:
 	mkdir -p $(SPARE_TEST_DIR)
@@ -37,6 +37,7 @@ test-check-spare-cells-fails:
 	grep '^SPARE_CELLS FAIL' $(SPARE_TEST_DIR)/check.log
 	grep -q '^SPARE_CELLS FAIL group 00 has no xor2 (sg13g2_xor2_1)$$' $(SPARE_TEST_DIR)/check.log
 	grep -q '^SPARE_CELLS FAIL spare_01_nand2/A is driven by .* from [^,]*, not a tie cell$$' $(SPARE_TEST_DIR)/check.log
+	grep -q '^SPARE_CELLS FAIL spare_02_nor2/VDD is not on VDD$$' $(SPARE_TEST_DIR)/check.log
 
 # The group table for the integration notes, and a picture with the groups
 # highlighted

@@ -107,9 +107,15 @@ dict for {group cells} $groups {
     }
     set is_tie [expr {[[$inst getMaster] getName] in $tie_masters}]
     foreach term [$inst getITerms] {
-      if {[$term getSigType] in {POWER GROUND}} continue
       set net [$term getNet]
       set pin "$name/[[$term getMTerm] getName]"
+      if {[$term getSigType] in {POWER GROUND}} {
+        set supply [expr {[$term getSigType] eq "POWER" ? "VDD" : "VSS"}]
+        if {$net eq "NULL" || [$net getName] ne $supply} {
+          fail "$pin is not on $supply"
+        }
+        continue
+      }
       if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
         fail "$pin is on the clock net [$net getName]"
         incr clock_nets

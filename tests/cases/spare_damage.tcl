@@ -1,6 +1,6 @@
 # Bad input for scripts/spare_cells.tcl: a copy of a database without the XOR
-# of spare group 00, and with input A of spare_01_nand2 moved from its tie
-# cell to a flop's output
+# of spare group 00, with input A of spare_01_nand2 moved from its tie cell to
+# a flop's output, and with spare_02_nor2 off its VDD
 read_db $::env(SPARE_SOURCE)
 set block [ord::get_db_block]
 
@@ -27,6 +27,11 @@ foreach inst [$block getInsts] {
 }
 $input connect $net
 $nand setDoNotTouch 1
-puts "damaged: spare_00_xor2 removed, spare_01_nand2/A on [$net getName]"
+
+set nor [$block findInst spare_02_nor2]
+$nor setDoNotTouch 0
+[$nor findITerm VDD] disconnect
+$nor setDoNotTouch 1
+puts "damaged: spare_00_xor2 removed, spare_01_nand2/A on [$net getName], spare_02_nor2/VDD open"
 
 write_db $::env(SPARE_DAMAGED)
