@@ -14,7 +14,7 @@ set name_classes {
   balance    {clock_delay_*}
   hold       {hold*}
   window     {window_delay_*}
-  repair     {fanout* wire* load_slew* max_cap* max_length* rebuffer* split* input* output* place* scan_in_buffer_* closing_buffer_*}
+  repair     {fanout* wire* load_slew* max_cap* max_length* rebuffer* split* input* output* place* scan_in_buffer_* scan_in_split_* closing_buffer_*}
 }
 
 # A buffer or delay cell without a known prefix that drives a clock net was
