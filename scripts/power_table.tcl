@@ -176,6 +176,31 @@ foreach key $keys {
   }
 }
 
+# Layer resistances from the technology LEF. Every flow stage sets the
+# platform's wire estimates for timing (set_layer_rc), which the database keeps
+# as sheet and cut resistances: Metal1 at 1.37 ohm a square where the LEF has
+# 0.135, and vias at 2 ohm where it has 20. The drop is computed with the LEF's.
+set tech [ord::get_db_tech]
+set lef [open $tech_lef]
+set layer ""
+set restored 0
+while {[gets $lef line] >= 0} {
+  if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line - name]} {
+    set layer [$tech findLayer $name]
+  } elseif {[regexp {^\s*END\s+(\S+)\s*$} $line]} {
+    set layer ""
+  } elseif {$layer ne "" && $layer ne "NULL" && [regexp {^\s*RESISTANCE\s+(?:RPERSQ\s+)?([0-9.eE+-]+)\s*;} $line - ohms]} {
+    $layer setResistance $ohms
+    incr restored
+    set layer ""
+  }
+}
+close $lef
+if {$restored == 0} {
+  fail "no layer resistance read from $tech_lef"
+}
+puts "POWER_TABLE $restored layer resistances from $tech_lef"
+
 # Static drop at full load. Each rail is fed at its block pins, which must sit
 # on the bond pads of its own supply pads, and the grid takes in the pad
 # cells' supply rails. The pads' own current is left out, because most of it
