@@ -313,7 +313,7 @@ foreach {key run mode label} $table_workloads {
 puts $out ""
 puts $out [format "Static drop per rail with the full-load activity, as a share of %.2f V. Each rail is fed\
   only at the bond pads of its own supply pads, the grid takes in the pad cells' supply rails, and the\
-  resistances are those of the technology LEF in the database. The load is the cells and SRAMs, because\
+  sheet and cut resistances are the technology LEF's. The load is the cells and SRAMs, because\
   the pads' own current is left out. Static drop is linear in the load current, so the drop at %.2f times\
   full load is the measured drop times %.2f." $supply_volts $ir_scale $ir_scale]
 puts $out ""
