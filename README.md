@@ -88,7 +88,7 @@ It runs `make ci`: `signoff run signoff/barograph.toml --only lock,design,bench,
 | `make check-spare-cells`, `spare-list`, `spare-image` | spare-cell groups in the final database: a group within 200 um of every standard cell, every function in each group, inputs on tie cells, outputs open, none on a clock net or in a chain; their table for the integration notes and their picture |
 | `make clock-groups` | clock arrivals by group, skew and insertion of the CLK registers and the tree's cells by size, on the final database at slow and fast |
 | `make test-checks`, `test-*-fails` | each own check on a bad input, which must fail |
-| `make signoff` | every stage from a clean checkout, then the whole sign-off run with the release bars (recorded in runs/signoff.csv) and every own check |
+| `make signoff` | every stage from a clean checkout, a sign-off run of the checks whose figures runs/signoff.csv records (with `--record`), the whole sign-off run with the release bars, and every own check |
 | `make ci` | what CI runs |
 
 Hand-off views, built from the final database by `make views` into `build/flow/final/` and never committed:
