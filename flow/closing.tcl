@@ -1,4 +1,4 @@
-# Closing stage: the last slew, capacitance and hold misses, judged on
+# Closing stage: the last slew, capacitance, setup and hold misses, judged on
 # parasitics extracted from the routed database of the ECO at every corner.
 # The ECO sessions read the SPEF of the routed stage, in which a net that an
 # ECO session split keeps the wire of the whole old net, so they read its
@@ -29,6 +29,7 @@ set target $hold_margin
 set setup_keep 1.0
 set hold_cell sg13g2_dlygate4sd1_1
 set rounds 6
+set setup_target 0.05
 # The buffer that takes over a net over the slew or capacitance limit
 set electrical_buffer sg13g2_buf_8
 
@@ -147,6 +148,36 @@ dict for {name pin} $drivers {
 }
 load_unannotated_nets
 puts "CLOSING [dict size [electrical_drivers]] drivers still over the limits on estimated wires"
+
+# Setup. Paths under setup_target at slow get their cells sized up on this
+# extraction, which sign-off shares, since the ECO judged them on the routed
+# stage's SPEF before it routed again (run R3: +0.13 ns there, -0.063 here).
+# Resized cells are legalized with the new ones.
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+if {[worst_slack slow max] < $setup_target} {
+  repair_timing -setup -setup_margin $setup_target -skip_pin_swap -skip_gate_cloning -skip_buffering \
+    -skip_buffer_removal -repair_tns 100
+}
+set resized 0
+foreach inst [$block getInsts] {
+  if {![dict exists $masters [$inst getName]]} {
+    error "closing: setup repair added [$inst getName]"
+  }
+  if {[dict get $masters [$inst getName]] ne [[$inst getMaster] getName]} {
+    lappend added $inst
+    foreach term [$inst getITerms] {
+      if {[$term getNet] ne "NULL" && ![[$term getNet] isSpecial]} {
+        lappend touched [$term getNet]
+      }
+    }
+    incr resized
+  }
+}
+load_unannotated_nets
+puts [format "CLOSING setup: %d cells sized up, slow %.3f ns" $resized [worst_slack slow max]]
 
 # Hold
 set misses [hold_misses]

@@ -120,6 +120,24 @@ proc split_groups {items size} {
   return [concat [split_groups [lrange $items 0 $cut-1] $size] [split_groups [lrange $items $cut end] $size]]
 }
 
+# Groups wider than span in either direction are halved until they fit, so
+# that no leaf drives a long wire
+proc narrow_groups {groups span} {
+  set narrow {}
+  foreach group $groups {
+    set xs [lmap item $group {lindex $item 1}]
+    set ys [lmap item $group {lindex $item 2}]
+    if {[llength $group] > 1 && max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], \
+                                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) > $span} {
+      set half [expr {([llength $group] + 1) / 2}]
+      lappend narrow {*}[narrow_groups [split_groups $group $half] $span]
+    } else {
+      lappend narrow $group
+    }
+  }
+  return $narrow
+}
+
 proc centre_of {items} {
   set x 0
   set y 0
@@ -186,7 +204,8 @@ proc build_clock_net {net repeat} {
 
   # Leaves, and branches over them while they outnumber the root's room
   set tops {}
-  foreach group [split_groups $registers $::tree_fanout] {
+  set span [expr {round($::tree_leaf_span * [[ord::get_db_block] getDbUnitsPerMicron])}]
+  foreach group [narrow_groups [split_groups $registers $::tree_fanout] $span] {
     set leaf [tree_buffer $::tree_leaf_buffer [centre_of $group]]
     foreach item $group {
       attach $leaf [lindex $item 0] 0
@@ -340,25 +359,32 @@ proc balance_branches {net} {
   return $latest
 }
 
-# Balancing starts below the last buffer that the whole tree passes through,
-# since a delay there would only make every register later
-set balance_top $clock_root
-while 1 {
-  set children {}
-  foreach term [$balance_top getITerms] {
-    if {![$term isOutputSignal] && [llength [clock_child $term]] > 0} {
-      lappend children [clock_child $term]
+# Balancing starts below the last buffer that a whole tree passes through,
+# since a delay there would only make every register later. The SPI clock
+# mux's tree is matched on its own, and brought to the mean arrival later.
+proc balance_top_of {net} {
+  while 1 {
+    set children {}
+    foreach term [$net getITerms] {
+      if {![$term isOutputSignal] && [llength [clock_child $term]] > 0} {
+        lappend children [clock_child $term]
+      }
     }
+    if {[llength $children] != 1 || [lindex $children 0 0] ne "node"} {
+      return $net
+    }
+    set net [lindex $children 0 1]
   }
-  if {[llength $children] != 1 || [lindex $children 0 0] ne "node"} break
-  set balance_top [lindex $children 0 1]
 }
+set balance_top [balance_top_of $clock_root]
+set spi_top [balance_top_of [[output_of [$block findInst u_core.u_spi_clk_mux.u_mux]] getNet]]
 set base_tolerance $clock_balance_tolerance
 foreach pass {1 2} {
   set sink_arrival {}
   foreach pin [all_registers -clock_pins] {
     dict set sink_arrival [get_full_name $pin] [get_property $pin arrival_max_rise]
   }
+  balance_branches $spi_top
   set latest [balance_branches $balance_top]
   puts [format "clock balance pass %d: latest %.3f ns, %d delay cells" $pass $latest $delay_cells]
   adopt_into_regions
@@ -632,16 +658,24 @@ foreach register $port_clk {
     incr cells [insert_delay [[dict get $port_branch [$register getName]] findITerm A] $need]
   }
 }
-if {[llength $port_spi] > 0} {
-  set mux [$block findInst u_core.u_spi_clk_mux.u_mux]
-  set need [expr {$clock_mean - [mean_arrival [lmap register $port_spi {clock_pin_of $register}]]}]
-  if {$need > $clock_balance_tolerance} {
-    incr cells [insert_delay [$mux findITerm A1] $need]
-  }
-}
 adopt_into_regions
 detailed_placement
 estimate_parasitics -placement
+
+# The SPI registers' chain takes two passes, since a chain of delay cells
+# gives less than its cells' nominal delay once placed
+if {[llength $port_spi] > 0} {
+  set mux [$block findInst u_core.u_spi_clk_mux.u_mux]
+  foreach pass {1 2} {
+    set need [expr {$clock_mean - [mean_arrival [lmap register $port_spi {clock_pin_of $register}]]}]
+    if {$need > $clock_balance_tolerance} {
+      incr cells [insert_delay [$mux findITerm A1] $need]
+    }
+    adopt_into_regions
+    detailed_placement
+    estimate_parasitics -placement
+  }
+}
 puts [format "PORT %d port registers of CLK, %d with a branch of their own, %d SPI port registers, %d delay cells, mean %.3f ns" \
   [llength $port_clk] $branches [llength $port_spi] $cells $clock_mean]
 foreach register [concat $port_clk $port_spi $fclk_all] {

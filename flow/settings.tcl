@@ -143,12 +143,14 @@ set setup_margin 0.05
 set hold_margin 0.05
 
 # Clock tree, as planned in the specification (Clocks). A leaf or branch
-# buffer drives at most tree_fanout pins, the kit's fanout limit. Roots go by
+# buffer drives at most tree_fanout pins, the kit's fanout limit, and a leaf's
+# registers lie within tree_leaf_span (um) in x and in y. Roots go by
 # their fanout, so that small gated nets are not faster than large ones. The
 # SRAM clock pins lead the registers of their pin, for the macro's input hold of
 # up to 0.94 ns at slow, and a lead beyond sram_clock_lead (ns at the slow
 # corner) is trimmed.
 set tree_fanout 8
+set tree_leaf_span 300
 set tree_leaf_buffer sg13g2_buf_4
 set tree_branch_buffer sg13g2_buf_8
 set tree_root_sizes {2 sg13g2_buf_2 4 sg13g2_buf_4 8 sg13g2_buf_8}

@@ -7,8 +7,11 @@
 # through.
 set eco_electrical_margin 45
 
-# Port registers further than this (ns) from the mean clock arrival get delay
-set port_skew_allowance 0.35
+# Port registers further than this (ns) from the mean clock arrival get delay.
+# Sign-off allows 0.5 ns, and in run R3 it found an SPI register 0.54 ns early
+# in capture that the session, on the routed stage's parasitics, had seen
+# within 0.35 ns.
+set port_skew_allowance 0.2
 
 # Setup repair in the ECO sessions aims this far (ns) above zero. The sessions
 # read the routed stage's SPEF, and the ECO routes again from the global
