@@ -4,9 +4,10 @@
 # ECO session split keeps the wire of the whole old net, so they read its
 # driver as slower than it is, and the ECO's electrical repair judged nets on
 # placement parasitics. A net over the slew or capacitance limit at slow gets
-# a buffer at its driver. Then each data pin that misses hold at any corner
-# gets delay cells in front of it, one a round, where its setup slack allows.
-# Only the new cells are placed, and only their nets are routed again.
+# a buffer at its driver, cells on paths short of setup at slow are sized up,
+# and each data pin that misses hold at any corner gets delay cells in front
+# of it, one a round, where its setup slack allows. Only the new and resized
+# cells are placed, and only their nets are routed again.
 source [file dirname [info script]]/views.tcl
 set final $::env(FLOW_DIR)/final/barograph_chip
 set reports $::env(FLOW_DIR)/reports
