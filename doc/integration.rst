@@ -264,8 +264,8 @@ Spare cells
 
 The core carries groups of spare cells for a metal-only fix. Each group holds two inverters (``sg13g2_inv_1``), a two-input NAND and NOR, an AND-OR-invert (``sg13g2_a21oi_1``), an XOR, a two-input multiplexer, a buffer and a scan flop with reset (``sg13g2_sdfrbpq_1``), and its instances are named ``spare_<group>_<function>``. Every input is tied low through the group's own ``sg13g2_tielo`` cells (``spare_<group>_tie_0`` to ``_2``, on the nets ``spare_<group>_low_0`` to ``_2``), and every output is unconnected. The groups stand on a grid of about 260 um, and no standard cell lies more than 200 um from the centre of a group.
 
-A fix takes the group nearest to the logic that it changes. Each input that the fix needs is cut from its tie net and wired to the functional net, and the outputs are free to be routed. Inputs that the fix leaves alone stay on their tie, so an unused cell draws no switching power. The spare flop is held in reset and has no clock, so a fix that uses it connects ``CLK`` to a nearby leaf of the clock tree and ``RESET_B`` to the core reset, and leaves ``SCE`` and ``SCD`` tied low, which keeps it out of the scan chains. The cells are placed, fixed and dont-touch, so the base layers do not change.
+A fix takes the group nearest to the logic that it changes. Each input that the fix needs is cut from its tie net and wired to the functional net, and the outputs are free to be routed. Inputs that the fix leaves alone stay on their tie, so an unused cell draws no switching power. The spare flop is held in reset and has no clock, so a fix that uses it connects ``CLK`` to a nearby leaf of the clock tree and ``RESET_B`` to the core reset, and leaves ``SCE`` and ``SCD`` tied low. The tree splits each net's registers into clusters of nearly equal size, so most leaves drive fewer than the kit's limit of eight clock pins and can take one more (in run R3, 837 of 1,103 leaves). A flop added this way is not in any scan chain, which is the price of a metal-only fix. The cells are placed, fixed and dont-touch, so the base layers do not change.
 
-``make check-spare-cells`` runs scripts/spare_cells.tcl on the final database. It fails when a standard cell lies farther than 200 um from every group, when a group lacks one of its functions, when a spare input is not driven by a tie cell or a spare output is connected, when a spare cell sits on a clock net or in the scan chain report, or when spare cells take 1.5% of the standard-cell area or more. ``make spare-list`` writes the table below, and ``make spare-image`` a picture of the layout with the groups highlighted.
+``make check-spare-cells`` runs scripts/spare_cells.tcl on the final database. It fails when a standard cell lies farther than 200 um from every group, when a group lacks one of its functions, when a spare input is not driven by a tie cell or a spare output is connected, when a spare cell is off its supply, sits on a clock net or is in the scan chain report, or when spare cells take 1.5% of the standard-cell area or more. ``make spare-list`` writes the table below, and ``make spare-image`` a picture of the layout with the groups highlighted. The table below comes from run R3's final database, a trial of release 1.2's flow (runs, Clock tree to a plan), in which the groups stand where the release puts them.
 
 .. include:: spare_cells.rst

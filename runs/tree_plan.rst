@@ -1,0 +1,367 @@
+Clock tree to a plan
+====================
+
+Release 1.1 (run S2) left the clock tree as the largest waste in the block: 3,014 tree buffers for 7,668 flops, nearly all ``sg13g2_buf_16``, 116,067 um2 and 56% of the standard-cell power at full load, with a sign-off tree skew of 1.70 ns. This record follows the tree from the stock builder to the plan in the specification (Clocks, Clock tree), first at the tree stage on one placed database and then through the whole flow.
+
+Why the stock tree was so large
+-------------------------------
+
+The stock builder makes an H-tree for every clock net, 302 of them here, and splits it in halves until a branch holds at most eight sinks, so a leaf drives five or six registers on average. It builds separate trees for a net's registers and its gates, puts the root buffer at the head of every tree and, from its source, forces the root buffer's size on every last-level branch as well. With ``-root_buf sg13g2_buf_16`` that made 1,128 of the leaf drivers ``sg13g2_buf_16``. On top of that, a buffer every 100 um (our own ``-distance_between_buffers``) on every wire of every net, and 481 dummy loads. Trial T12 gave the builder ``sg13g2_buf_4`` leaves, ``sg13g2_buf_8`` trunks and 500 um spacing, and still got 1,932 ``sg13g2_buf_16`` from the forced root size::
+
+    [INFO CTS-0050] Root buffer is sg13g2_buf_16.
+    [INFO CTS-0051] Sink buffer is sg13g2_buf_4.
+    [INFO CTS-0021]  Distance between buffers: 13 units (500 um).
+    [INFO CTS-0032]  Stop criterion found. Max number of sinks is 8.
+
+``-balance_levels`` changed nothing at all. The flow now builds the tree itself, as the specification plans it: a leaf for every eight registers, branches only where a net needs them, a root beside each gate, and repeaters on the pad's net alone.
+
+Trials at the tree stage
+------------------------
+
+All trials ran the clock tree stage alone on one placed database of commit ba05698's flow with the port register fix (no spare cells), at 4 threads, and read the figures with placement parasitics at the slow corner, late, over the 7,572 ``CLK`` registers. Tree buffers leave out the forwarded-clock branches' copies of the pin gates, as the area breakdown does. Balancing cells count the forwarded-clock and port trims as well. Hold cells are those that the stage's own repair added.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Tree
+     - Tree buffers
+     - Tree area (um2)
+     - Balancing cells
+     - Skew (ns)
+     - Mean (ns)
+     - Hold cells
+   * - T11
+     - S2's settings (stock builder, ``sg13g2_buf_16`` root, 100 um)
+     - 3,014
+     - 116,067
+     - 238
+     - 1.439
+     - 4.222
+     - 832
+   * - T12
+     - stock builder, ``buf_4`` leaves, ``buf_8`` trunk, 500 um
+     - 2,793
+     - 93,182
+     - 264
+     - 1.503
+     - 4.411
+     - 845
+   * - T13
+     - own builder, repeaters on every net, branches matched to the latest
+     - 1,575
+     - 26,944
+     - 761
+     - 0.902
+     - 3.458
+     - 730
+   * - T14
+     - T13 with repeaters on the pad's net only
+     - 1,500
+     - 25,189
+     - 561
+     - 0.964
+     - 3.202
+     - 692
+   * - T15
+     - T14, each branch's median brought to the 90th percentile
+     - 1,497
+     - 23,281
+     - 215
+     - 1.208
+     - 3.328
+     - 855
+   * - T16
+     - T15 with the centre tap and matching from the leaves up
+     - 1,498
+     - 23,246
+     - 335
+     - 1.043
+     - 3.500
+     - 598
+   * - T17
+     - T16 with the SRAM clock buffers on their gate's root buffer
+     - 1,496
+     - 23,228
+     - 332
+     - 0.569
+     - 3.387
+     - 388
+   * - T18
+     - T17 with the register leaves of gated nets under branches of their own
+     - 1,514
+     - 23,493
+     - 192
+     - 0.592
+     - 3.409
+     - 363
+
+T13 showed where the spread comes from. Before balancing, registers arrived from 1.77 to 3.65 ns. The fine gates of one pin saw their clock up to 0.65 ns apart, because the repeaters inside the pins' nets came and went with distance. Taking the repeaters out of the gated nets (T14) cut that to 0.2 to 0.27 ns. A fine gate's own net then added 0.47 ns with two leaves and 0.67 ns with six, so every fine gate still needed its own chain of delay cells when branches were matched to the latest arrival.
+
+T15 matched each branch's median to a high quantile of all arrivals, to spare those chains. It needed few cells, but a branch lifted by its median kept its late part above the target, and skew grew. Its tree is what run R1 built; R1 was stopped at detailed routing.
+
+T16 put each pin's coarse gates on a tap buffer and the four taps on one buffer at the core's centre, which brought the four pins' gates from 1.20 to 1.74 ns down to 2.00 to 2.12 ns, and matched branches from the leaves up. Skew was still 1.04 ns. Reading the quantiles after each step of the stage showed the cause::
+
+    QUANT after_balance: 3.008 3.266 3.378 3.476 3.539 3.557
+    QUANT after_sram:    3.008 3.276 3.411 3.901 3.986 4.051
+
+The arrivals were within 0.55 ns after balancing, and the step that hangs each SRAM's clock buffer on its pin gate's net moved a tenth of the registers up by 0.4 ns. The buffer sat on the gate's own output, next to the gate's root buffer, and the ``sg13g2_slgcp_1`` then drove the wire to the macro as well. Under the stock tree the same load had been hidden behind a larger tree. T17 hangs the SRAM clock buffer on the root buffer's output, and skew fell to 0.57 ns, with 388 hold cells where S2's tree needed 832.
+
+In T17 the registers straight under a coarse gate or the pad hung on the root with the gates, so each of their leaves took its own chain to wait for the gated registers: 73 chains of 2.8 cells on average. T18 puts those leaves under branches of their own, so that one chain serves each group. Balancing cells fell from 332 to 192, and skew stayed under 0.6 ns. T18 is the tree of run R3.
+
+Run R3
+------
+
+Run R3 built T18's tree through the whole flow: ``make -k -j3 signoff`` from an empty build folder in a fresh clone at commit 480b090. The ECO's clock session then stopped with ``invalid command name "NULL"``: in ``capture`` the event output registers of pins 1 and 3 sat 0.43 to 0.54 ns before the mean, and the session looked for the input pin of their copy of the pin gate, which a clock gate does not have. Commit f3dd294 takes their branch buffer as their clock driver, and the same make ran on in the same folder, so R3's ECO and every later stage ran at f3dd294. R3 is therefore a trial and not a release. It found four more faults, each fixed in a later commit and not in R3's database:
+
+* The spare cells' supply pins were open, all 1,224 of them, since ``global_connect`` leaves dont-touch cells alone. Sign-off's ir check could not count their current. The flow now connects them when it places them, and ``check-spare-cells`` fails a spare off its supply (commit 8c42d62).
+* ``--release`` and ``--record`` cannot share a run (``SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own``). ``make signoff`` now makes a record run of the checks that give the record's figures, and the whole run with the release bars after it (commit 9e8a830).
+* The area record found one cell of no class, ``scan_in_split_CS_N7577`` (commit 05a0b18).
+* On the clock tree stage's placement the forwarded-clock branches were 0.09 and 0.24 ns early, because the steps after balancing ran with four times the tolerance (commit e35c8e3).
+
+The sign-off figures below come from one whole run, without the release bars, on R3's final database with the spare cells' supplies connected by a short script, with commit dbb8921's configuration, which reads the kit's released cell views (see Correlations). The own figures come from R3's own ``make signoff``, except the power table, which was run again on the same database as sign-off.
+
+.. figure:: r3_routed.png
+
+   R3's routed chip, without the supply straps and top metals.
+
+.. figure:: spare_groups.png
+
+   R3's 51 spare-cell groups, highlighted (``make spare-image``). The groups are small marks on a 260 um grid in the pin bands, the middle band and the channels.
+
+Tree against S2
+~~~~~~~~~~~~~~~
+
+Routed and extracted, from ``scripts/clock_groups.tcl`` (late at slow, early at fast, with the 5% derate, over the 7,572 ``CLK`` registers), and sign-off's clock arrivals at the same registers from its timing run in ``func`` at slow, which carry no derate. S2's databases are not kept and its arrivals by group were not recorded, so its column gives sign-off's figures from its whole run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - S2
+     - R3
+     - Target
+   * - tree buffers
+     - 3,014 (about 2,490 ``sg13g2_buf_16``, 480 dummy loads)
+     - 1,515 (1,158 ``sg13g2_buf_4``, 233 ``_8``, 122 ``_2``, 2 ``_16``)
+     - at most 1,600
+   * - tree buffer area (um2)
+     - 116,067
+     - 23,502
+     - at most 40,000
+   * - clock group power at full load (mW)
+     - 14.585
+     - 5.963
+     - at most 9.5
+   * - skew over the ``CLK`` registers at slow (ns)
+     - 1.70 (sign-off)
+     - 0.604 (own), 0.566 (sign-off)
+     - at most 0.6
+   * - mean insertion at slow (ns)
+     - 3.56 (sign-off)
+     - 3.232 (own), 3.029 (sign-off)
+     - at most 3.0
+   * - skew and mean at fast (ns)
+     -
+     - 0.209, 1.125
+     -
+   * - hold cells
+     - 1,164 (18,902 um2)
+     - 488 (7,956 um2)
+     - fewer than S2
+   * - balancing cells
+     - 237 (2,379 um2)
+     - 213 (2,292 um2)
+     - fewer than S2
+
+R3's arrivals by group (ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Slow, late mean (min to max)
+     - Fast, early mean (min to max)
+   * - trunk, at the four pin gates
+     - 1.834 (1.768 to 1.979)
+     - 0.633 (0.606 to 0.676)
+   * - shared logic, 248 registers (``SCLK`` registers among them)
+     - 2.624 (1.704 to 3.203)
+     - 0.924 (0.595 to 1.137)
+   * - pin 0
+     - 3.210 (2.961 to 3.531)
+     - 1.124 (1.036 to 1.210)
+   * - pin 1
+     - 3.298 (3.030 to 3.538)
+     - 1.141 (1.047 to 1.212)
+   * - pin 2
+     - 3.189 (2.996 to 3.361)
+     - 1.117 (1.059 to 1.181)
+   * - pin 3
+     - 3.241 (2.999 to 3.428)
+     - 1.120 (1.052 to 1.175)
+   * - event outputs, ``FCLK_S`` branch
+     - 3.276 (3.171 to 3.379)
+     - 1.127 (1.093 to 1.161)
+   * - event outputs, ``FCLK_N`` branch
+     - 3.258 (3.134 to 3.361)
+     - 1.130 (1.101 to 1.153)
+   * - port registers' own branches, 5 registers
+     - 3.205 (3.193 to 3.225)
+     - 1.101 (1.084 to 1.150)
+   * - SRAM clock pins
+     - 2.455 to 2.728
+     - 0.845 to 0.945
+   * - clock gates
+     - 1.177 to 3.222
+     - 0.408 to 1.126
+
+The event output registers lie -0.051 to +0.263 ns from their forwarded-clock gate at slow, +0.047 to +0.163 at typical and -0.033 to +0.089 at fast (``make check-clock-skew``, limit 0.5 ns), and the SRAM clocks lead their pin's registers by 0.73 to 0.86 ns at slow.
+
+By the own script, skew misses its target by 4 ps and mean insertion by 0.23 ns. By sign-off's arrivals, skew meets it (0.566 ns) and mean insertion misses by 29 ps (3.029 ns). The pin registers lie within 0.58 ns of each other, and the earliest ``CLK`` register is ``u_core.run`` in the shared logic, at 2.933 ns. Insertion is set by the deepest registers, behind two gates: their pin's gates see the clock at about 1.8 ns, and each gate level adds about 0.7 ns. Both stay open for the release run, which has the tree stage's later fixes.
+
+Power against S2
+~~~~~~~~~~~~~~~~
+
+Power at typical of every workload (``make power-table``; R3 on the final database with the spare cells' supplies connected):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Workload
+     - Logic S2 / R3 (mW)
+     - Clock S2 / R3 (mW)
+     - Standard cells S2 / R3 (mW)
+     - Of full load S2 / R3
+     - Limit
+   * - full load
+     - 11.558 / 11.282
+     - 14.585 / 5.963
+     - 26.143 / 17.246
+     - 100% / 100%
+     -
+   * - all pins armed
+     - 0.196 / 0.194
+     - 1.623 / 1.089
+     - 1.819 / 1.283
+     - 6.96% / 7.44%
+     - 15%
+   * - one pin running
+     - 3.247 / 3.161
+     - 4.846 / 2.308
+     - 8.093 / 5.469
+     - 30.96% / 31.71%
+     - 40%
+   * - memory BIST
+     - 0.796 / 0.775
+     - 2.851 / 1.506
+     - 3.646 / 2.280
+     - 13.95% / 13.22%
+     -
+
+Standard-cell power at full load fell by 8.90 mW, more than the clock's 8.62 mW. Both ratios rose slightly, since the full load fell more than the idle workloads, and both stay within their limits.
+
+Area against S2
+~~~~~~~~~~~~~~~
+
+Standard-cell area by class in um2 (cell count), final database (``make area-breakdown``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - S2
+     - R3
+   * - logic
+     - 232,089 (26,093)
+     - 232,015 (26,093)
+   * - flops and latches
+     - 486,903 (7,668)
+     - 486,900 (7,668)
+   * - clock gates
+     - 8,729 (283)
+     - 8,729 (283)
+   * - clock tree buffers
+     - 116,067 (3,014)
+     - 23,502 (1,515)
+   * - balancing delay cells
+     - 2,379 (237)
+     - 2,292 (213)
+   * - hold cells
+     - 18,902 (1,164)
+     - 7,956 (488)
+   * - window delay cells
+     - 6,944 (502)
+     - 7,276 (532)
+   * - repair buffers
+     - 50,992 (6,428)
+     - 50,916 (6,417)
+   * - ties
+     - 3,796 (523)
+     - 3,796 (523)
+   * - antenna diodes
+     - 1,089 (200)
+     - 1,236 (227)
+   * - spare cells
+     - 0
+     - 8,143 (612)
+   * - standard cells in all
+     - 927,890 (46,112)
+     - 832,759 (44,571)
+
+At placement R3 has 785,457 um2 (S2 777,499, the difference being the spare cells) and after the tree 823,629 (S2 917,613).
+
+Correlations
+------------
+
+Release 1.1 left two figures that did not agree with sign-off: the closing stage's own extraction read setup 0.2 ns worse at slow, and the own static drop read about three times sign-off's. Both were traced on R3's final database.
+
+**Setup.** The closing stage read -0.031 ns at slow on the ECO's database. The same number came back with one corner loaded instead of three, and again on the final database after the net-name pass with its hand-off SPEF, so neither the corners nor the names were the cause. Sign-off's run on the same database read +0.115 ns. Its SPEF for the slow corner holds exactly our parasitics: it writes ``*C_UNIT 1.12 PF`` where we scale each value, and over the 38,312 nets of both files the ratio of total capacitance and of resistance is 1.0000 at the median and at the 10th and 90th percentiles. The path was the same, with each cell about 1% faster in sign-off's report::
+
+    ours:     u_core.g_pin[1].u_pin/_07307_/Y (sg13g2_nand3_1)   1.732   8.096
+    sign-off: u_core.g_pin[1].u_pin/_07307_/Y (sg13g2_nand3_1)   1.7126  8.0177
+
+Sign-off's timing script reads the flow platform's copy of the cell Liberty, revision 0.1.3 of June 2025, while the flow reads the kit's released views, revision 0.1.4 of November 2025. With ``lib`` set to the released views for its three corners, sign-off read -0.0307 ns on the same path, which is the closing stage's figure. The flow's side was right and sign-off read an older view. The sign-off configuration now names the released views for every corner (commit 7543be7), so both read the same cells, and S2's +0.170 ns was 0.15 ns optimistic. The ECO, which judged the worst path at +0.015 ns on the routed stage's SPEF before it routed again, now repairs setup to 0.1 ns above zero.
+
+**Static drop.** Every flow stage sources the platform's ``setRC.tcl``, whose ``set_layer_rc`` sets wire estimates for timing, and the database keeps them as sheet and cut resistances. The final database carries Metal1 at 1.37 ohm a square (technology LEF: 0.135), Metal2 at 0.507 (0.103), Metal3 at 0.309 (0.103) and every via at 2 ohm (20). The power table read those, while sign-off sets the LEF's values before its analysis. On the same database, with the same feeds and load:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Own, database resistances
+     - Own, LEF resistances
+     - Sign-off
+   * - ``VDD``
+     - 8.88 mV (0.74%)
+     - 3.19 mV (0.27%)
+     - 3.17 mV (0.26%)
+   * - ``VSS``
+     - 5.43 mV (0.45%)
+     - 2.83 mV (0.24%)
+     - 2.83 mV (0.24%)
+
+The own side was wrong, and it now reads the LEF's resistances (commit 9a1eb6b). Both methods otherwise stand as they are: one PSM analysis per rail, fed at the five pads of the rail.
+
+Fixes after R3
+--------------
+
+Three trials took R3's faults back through the stages that made them. None of them is a whole run, and the release run is the first to carry them all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - What ran
+     - Result
+   * - T19
+     - R3's ECO from its capture session on, with setup repaired to 0.1 ns above zero in the ECO's sessions, and the closing stage as in R3
+     - The ECO's view read +0.130 ns, and the closing stage's extraction of its routes -0.063 ns at slow, worse than R3's -0.031. The gap between the two views was 0.05 ns in R3 and 0.19 ns here, so a margin in the ECO alone does not close setup.
+   * - T20
+     - T19's ECO database through the closing stage with setup repair on its own extraction (cells sized up on paths under 0.05 ns, legalized and routed again with the hold cells)
+     - 3 cells sized up, 0.101 ns at slow on the stage's estimate. Sign-off on that database, with the released cell views: setup +0.143 ns, hold +0.052 ns, all 84 slack items passing. Its parasitics check failed on 16 nets, since the trial stopped before the net-name pass, which the flow runs after the closing stage.
+   * - T21
+     - The clock tree stage on R3's placed database, with each leaf's registers within 300 um in x and y, the SPI mux's tree matched on its own and its chain set in two passes
+     - 1,566 tree buffers (24,384 um2), 195 balancing cells, 366 hold cells, CLK register skew 0.467 ns at slow on placement parasitics. The worst register clock-pin slew at typical is 0.122 ns with no pin over 150 ps, where R3's tree had 0.52 ns and 63 pins over on the same parasitics. No port register lies more than 0.3 ns from the mean, where R3's tree left the SPI registers 0.34 to 0.37 ns early.
+
+Open for the release run: the mean insertion target (R3: 3.232 ns own, 3.029 ns sign-off), skew by the own script (R3: 0.604 ns), and the whole sign-off run with the release bars on one build.

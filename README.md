@@ -20,6 +20,8 @@ runs/closure.rst gives the causes and fixes by class, from W1 through S1 to S2, 
 
 Release 1.1 is declared from this run (doc/release.rst): the hand-off views are built by `make views` from S2's final database.
 
+Main has moved on since release 1.1, towards release 1.2, and its flow is not signed off yet. The clock tree is now built by the flow itself to the plan in the specification (Clocks, Clock tree), 51 spare-cell groups stand in the layout for metal-only fixes, sign-off reads the kit's released cell views, and the own static-drop figure uses the technology LEF's resistances. Trial run R3 (runs/tree_plan.rst) took the new tree through the whole flow: 1,515 tree buffers (23,502 um2) where S2 had 3,014 (116,067 um2), clock power at full load 5.96 mW where S2 had 14.59, and 488 hold cells where S2 had 1,164. R3 also showed what still fails: one setup path at slow by 0.031 ns with the released cell views, 66 register clock pins over sign-off's 150 ps slew limit at typical, and one SPI register 0.543 ns from the mean clock arrival in capture, each fixed in the flow since and not yet run. The figures below are S2's, for release 1.1.
+
 RTL freeze: the RTL is frozen at commit 8b333cf, and has not changed since. Flat timing across a hierarchy does not apply, since the chip is one level.
 
 Figures from run S2 (commits 71fde93 and f8f6a48, above) unless a row names another run. Sign-off's own figures come from its whole run in `make signoff` (`build/flow/signoff_full`, recorded in runs/signoff.csv), the others from the project's own checks in the same `make signoff`.
@@ -85,7 +87,7 @@ It runs `make ci`: `signoff run signoff/barograph.toml --only lock,design,bench,
 | `make check-sram-enable`, `check-sram-enable-netlists`, `sram-monitor-figures` | the bench with a monitor at every SRAM's pins, on the RTL or on both netlists: no macro enabled in a cycle without a read or write, and the workload's enabled and accessed cycles |
 | `make bist-fault`, `bist-record` | the BIST run with one SRAM read bit inverted, on the RTL and the final netlist, which must flag exactly that macro, and its record in runs/bist.rst |
 | `make area-breakdown` | standard-cell area by class at placement, after the tree and in the final database |
-| `make check-spare-cells`, `spare-list`, `spare-image` | spare-cell groups in the final database: a group within 200 um of every standard cell, every function in each group, inputs on tie cells, outputs open, none on a clock net or in a chain; their table for the integration notes and their picture |
+| `make check-spare-cells`, `spare-list`, `spare-image` | spare-cell groups in the final database: a group within 200 um of every standard cell, every function in each group, supplies connected, inputs on tie cells, outputs open, none on a clock net or in a chain; their table for the integration notes and their picture |
 | `make clock-groups` | clock arrivals by group, skew and insertion of the CLK registers and the tree's cells by size, on the final database at slow and fast |
 | `make test-checks`, `test-*-fails` | each own check on a bad input, which must fail |
 | `make signoff` | every stage from a clean checkout, a sign-off run of the checks whose figures runs/signoff.csv records (with `--record`), the whole sign-off run with the release bars, and every own check |
