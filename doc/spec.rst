@@ -241,7 +241,7 @@ The flow builds the tree itself, one clock net at a time from the ``CLK`` pad do
      - the next repeater or a child of the pad's root
      - every 500 um along the route, on the pad's net only
 
-Eight is the kit's fanout limit. A leaf sees about 8 x 2.7 fF of clock pins and up to 30 fF of wire, which an ``sg13g2_buf_4`` drives in about 0.2 ns at the slow corner, so nothing larger is needed at the bottom, where 1,100 of the 1,500 buffers are. Registers are split into as few clusters of at most eight as will do, of nearly equal size, by cutting along the longer side of their spread, and a cluster wider than 300 um in either direction is halved until it fits. Sign-off holds the clock-pin slew to 150 ps at typical: in run R3, whose clusters had no width limit, every leaf whose registers spread over more than 390 um broke it, and no leaf under 300 um came above 112 ps. A net has a branch level only when its leaves and gates would not fit on the root, which happens for the pin gates' nets and the pad's net.
+Eight is the kit's fanout limit. A leaf sees about 8 x 2.7 fF of clock pins and up to 30 fF of wire, which an ``sg13g2_buf_4`` drives in about 0.2 ns at the slow corner, so nothing larger is needed at the bottom, where about 1,150 of the 1,550 buffers are. Registers are split into as few clusters of at most eight as will do, of nearly equal size, by cutting along the longer side of their spread, and a cluster wider than 300 um in either direction is halved until it fits. Sign-off holds the clock-pin slew to 150 ps at typical. In run R3, whose clusters had no width limit, every leaf whose registers spread over more than 390 um broke it, and no leaf under 300 um came above 112 ps. A net has a branch level only when its leaves and gates would not fit on the root, which happens for the pin gates' nets and the pad's net.
 
 On the pad's net, each pin's coarse gates hang on a tap buffer at the tap, and the four taps hang on one buffer at the centre of the core. The routes from the centre to the four taps are of about the same length, so the pins' gates see their clock within about 0.1 ns of one another at placement, where a trunk running east from the pad gave the far pins 0.5 ns more. The shared logic's gates and registers hang on the root beside the pad. A register behind a fine gate thus sees, from the pad: the root, repeaters, the centre buffer, more repeaters, its pin's tap buffer, its coarse gate, that net's root and a branch, the fine gate, its root and a leaf. A register straight under a coarse gate skips a gate level.
 
