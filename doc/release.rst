@@ -36,4 +36,4 @@ Nothing fails in the release run. These stand, and are written down in runs, Clo
 * The clock tree uses ``sg13g2_buf_16`` at every level (0.116 mm2). Trial T10 halves that area at the tree stage with ``sg13g2_buf_8`` and smaller, and is not in this release.
 * The tree's skew at slow is 1.70 ns by sign-off (no limit binds it). The shared registers hang on trunk leaves ahead of the pin registers.
 * The kit's metal fill lands in the northeast keep-out (integration notes, Keep-out for the monitor).
-* The closing stage's own extraction reads setup 0.2 ns worse at slow than sign-off's (-0.028 against +0.170 ns), and the stage repairs no setup.
+* The closing stage's own extraction reads setup 0.2 ns worse at slow than sign-off's (-0.028 against +0.170 ns), and the stage repairs no setup. The cause was found later (runs, Clock tree to a plan, Correlations): sign-off read the flow platform's older copy of the cell views (revision 0.1.3), where the flow reads the kit's released views (0.1.4), whose cells are about 1% slower. On run R3's worst path that made 0.15 ns of setup at slow. S2's database was not timed again with the released views.

@@ -156,3 +156,115 @@ Runs
      - 0
      - 0 DRC (DRC and LVS clean), 0 router violations
      - 0.928
+   * - trial T11, the clock tree stage with S2's tree settings with the port register fix, on one placed database (tree_plan.rst)
+     - clock tree
+     - 0.000
+     - 0
+     - +0.050
+     -
+     -
+     - 0.911
+   * - trial T12, the clock tree stage with the stock builder with ``buf_4`` leaves, ``buf_8`` trunk and 500 um spacing, on one placed database (tree_plan.rst)
+     - clock tree
+     - 0.000
+     - 0
+     - +0.050
+     -
+     -
+     - 0.890
+   * - trial T13, the clock tree stage with the flow's own builder, repeaters on every net, on one placed database (tree_plan.rst)
+     - clock tree
+     - 0.000
+     - 0
+     - +0.050
+     -
+     -
+     - 0.825
+   * - trial T14, the clock tree stage with T13 with repeaters on the pad's net only, on one placed database (tree_plan.rst)
+     - clock tree
+     - 0.000
+     - 0
+     - +0.050
+     -
+     -
+     - 0.820
+   * - trial T15, the clock tree stage with T14 with branch medians matched to the 90th percentile, on one placed database (tree_plan.rst)
+     - clock tree
+     - 0.000
+     - 0
+     - +0.050
+     -
+     -
+     - 0.818
+   * - trial T16, the clock tree stage with T15 with a centre tap and matching from the leaves up, on one placed database (tree_plan.rst)
+     - clock tree
+     - 0.000
+     - 0
+     - +0.050
+     -
+     -
+     - 0.815
+   * - trial T17, the clock tree stage with T16 with the SRAM clock buffers on their gate's root buffer, on one placed database (tree_plan.rst)
+     - clock tree
+     - 0.000
+     - 0
+     - +0.050
+     -
+     -
+     - 0.811
+   * - trial T18, the clock tree stage with T17 with the register leaves of gated nets under branches of their own, on one placed database (tree_plan.rst)
+     - clock tree
+     - 0.000
+     - 0
+     - +0.050
+     -
+     -
+     - 0.809
+   * - R1, ``make -k -j3 signoff`` from an empty build folder at commit e9e6134 (T15's tree), stopped in detailed routing when T17 showed the SRAM clock load (tree_plan.rst)
+     - global route
+     - -2.53 (event outputs, timed with both corners loaded)
+     - -79.43
+     -
+     - 0
+     -
+     -
+   * - R2, the same at commit fac9b65 (T17's tree), stopped after placement when T18 halved the balancing cells
+     - placement
+     -
+     -
+     -
+     -
+     -
+     -
+   * - R3, ``make -k -j3 signoff`` from an empty build folder at commit 480b090, the ECO onward at f3dd294 in the same folder (tree_plan.rst)
+     - sealed, filled GDS; sign-off FAIL (setup, clocks)
+     - -0.031 (func, bist and capture, released cell views)
+     - -0.031
+     - +0.039
+     - 0
+     - 0 DRC, 0 router violations, LVS 24 of 24
+     - 0.833
+   * - trial T19, R3's ECO with 0.1 ns of setup margin (tree_plan.rst)
+     - closing stage, routed
+     - -0.063 (closing stage's extraction)
+     -
+     - +0.103
+     - 0
+     -
+     -
+   * - trial T20, the closing stage with setup repair on T19's ECO database (tree_plan.rst)
+     - closing stage, routed
+     - +0.143 (sign-off, released cell views)
+     - 0
+     - +0.052
+     - 0
+     -
+     -
+   * - trial T21, the clock tree stage with the leaf width limit and the SPI tree matched, on R3's placement (tree_plan.rst)
+     - clock tree
+     - 0.000
+     - 0
+     - +0.050
+     -
+     -
+     - 0.818

@@ -1,6 +1,28 @@
 Whole sign-off run
 ==================
 
+Run R3 (trial)
+--------------
+
+Run R3 is a trial of the flow towards release 1.2 (runs, Clock tree to a plan): the whole sign-off run (``signoff run signoff/barograph.toml -j 8``, without ``--release``, ``build/signoff_full`` of its clone, 62 minutes, 61 of them in DRC), on R3's final database with the 1,224 open supply pins of its spare cells connected by a short script, and R3's GDS and DEF, with the configuration of commit dbb8921, which reads the kit's released cell views::
+
+    PASS  lvs          24 of 24 items passed, 1129 s
+    PASS  drc          3 of 3 items passed, 3652 s
+    FAIL  slack        81 of 84 items passed, 184 s
+    FAIL  clocks       21 of 26 items passed, 357 s
+    FAIL  record       18 of 22 items passed, 0 s
+    SIGNOFF FAIL barograph (not signed off): 26 passed; failed: slack, clocks, record; not applicable: lock, frozen, rebuilt, levels, faults
+
+The misses::
+
+    setup/func/slow_1p08V_125C: -0.03072 ns (at least 0), u_core.g_pin[1].u_pin/state[1]$_DFFE_PN0P_/Q to u_core.g_pin[1].u_pin/g_subch[2].u_fifo.head_due$_DFF_PN0_/D; 1 of 16331 endpoints miss
+    slew/func/typ_1p20V_25C: 267.22 ps (at most 150), u_core.flag_clear[11]$_DFF_PN0_/CLK; 66 of 7668 pins over
+    port_skew/capture/slow_1p08V_125C/CLK: 0.54322 ns (at most 0.5), u_core.u_spi_slave.shift[0]$_DFF_PN0_/CLK at 2.481, mean 3.024; 1 of 45 port registers over
+    cell_area_um2: 8.3276e+05, recorded as 9.2789e+05 (within 1.86e+04)
+    power_mw: 106.92, recorded as 115.51 (within 2.31)
+
+Setup misses by the same path in ``bist`` and ``capture``, and the slew in every mode. The record compares with S2's figures in runs/signoff.csv, which the new tree moved on purpose (cell area, power, wire length and setup). The three design misses are fixed in the flow since (runs, Clock tree to a plan, Fixes after R3), and R3's own ``make signoff`` also stopped its sign-off run at once, since ``--release`` and ``--record`` cannot share a run. Power at full load is 106.9 mW (pads 77.2, SRAMs 12.2, clock 5.96) and the static drop 0.26% on ``VDD`` (3.17 mV) and 0.24% on ``VSS`` (2.83 mV).
+
 Run S2
 ------
 

@@ -220,6 +220,45 @@ The event output registers lie -0.051 to +0.263 ns from their forwarded-clock ga
 
 By the own script, skew misses its target by 4 ps and mean insertion by 0.23 ns. By sign-off's arrivals, skew meets it (0.566 ns) and mean insertion misses by 29 ps (3.029 ns). The pin registers lie within 0.58 ns of each other, and the earliest ``CLK`` register is ``u_core.run`` in the shared logic, at 2.933 ns. Insertion is set by the deepest registers, behind two gates: their pin's gates see the clock at about 1.8 ns, and each gate level adds about 0.7 ns. Both stay open for the release run, which has the tree stage's later fixes.
 
+Setup and hold against S2
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Worst slack by sign-off (ns). S2's figures come from its whole run, with the older cell views that sign-off took then, and R3's from its record run with the released views (see Correlations), which read 0.15 ns less setup at slow on the same paths. S2's typical setup was not recorded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup slow S2 / R3
+     - Setup typical R3
+     - Setup fast S2 / R3
+     - Hold slow S2 / R3
+     - Hold typical S2 / R3
+     - Hold fast S2 / R3
+   * - ``func`` and ``bist``
+     - +0.170 / -0.031
+     - +2.487
+     - +2.990 / +2.951
+     - +0.127 / +0.100
+     - +0.099 / +0.073
+     - +0.070 / +0.039
+   * - ``capture``
+     - +0.170 / -0.031
+     - +2.690
+     - +3.517 / +3.555
+     - +0.127 / +0.103
+     - +0.099 / +0.073
+     - +0.070 / +0.039
+   * - ``shift``
+     - +16.235 / +16.738
+     - +18.657
+     - +18.782 / +19.015
+     - +0.127 / +0.103
+     - +0.099 / +0.073
+     - +0.070 / +0.039
+
+R3's one setup miss is ``u_core.g_pin[1].u_pin/state[1]`` to ``g_subch[2].u_fifo.head_due`` in pin 1, a path of weak cells with long wires that the ECO judged at +0.015 ns. Trial T20 below closes it in the closing stage.
+
 Power against S2
 ~~~~~~~~~~~~~~~~
 
