@@ -131,12 +131,12 @@ The clock tree and the spare cells were added to the specification after the fir
    * - S5
      - The north SRAM row (810.5 to 1147 um) holds two of the grid's six rows (817.9 and 1051.6 um) and the south SRAM row holds one (350.5 um). Every macro is wider (416.64 um) than the 259 um pitch, so at least 12 points fall on macros, 16 with each pair centred in its region, and the point at (2460.5, 1285.3) lies in the monitor keep-out. At most 47 groups remain, not 51, and the p/√2 bound no longer holds next to the macros. A cell at the top of the middle band under pin 2's west SRAM, (339, 800), is 210 um from the nearest group, and one in the channel of pin 2's pair at mid-height, (578, 979), is 314 um away. With the pairs centred, at the outer edges or at the inner edges of their regions, 0.09 to 0.13 mm2 of placeable core lies beyond 200 um (worst 363 to 367 um), and 8 to 12 more groups would be needed.
      - minor
-     - None in the plan. The grid's points were laid on the real floorplan, where 9 fall on a macro and 51 groups remain, and the rule is judged on the layout, which holds no cell in the empty parts of the core that the case finds out of reach. In run R3's final database no standard cell lies farther than 183.0 um from a group's centre. A later change that puts cells into those parts needs the check again.
+     - None in the plan. The grid's points were laid on the real floorplan, where 9 fall on a macro and 51 groups remain, and the rule is judged on the layout, which holds no cell in the empty parts of the core that the case finds out of reach. In the final databases of runs R3 and S3 no standard cell lies farther than 183.0 and 185.1 um from a group's centre. A later change that puts cells into those parts needs the check again.
      - ``make check-spare-cells`` on the final database
    * - S6
      - An ECO adds a register beside an SRAM's 32-bit read-data register. The spare flop has ``CLK``, ``RESET_B``, ``SCE`` and ``SCD`` on tie cells. Where those 32 flops are the registers of one gated net, the tree splits them into four leaves of exactly eight, the kit's fanout limit, so a ninth clock pin fails the fanout check. On such a leaf, up to 200 um of new wire would also move its eight registers by 0.045 ns at slow (0.232 to 0.277 ns). The group's buffer used as a new leaf adds a level of about 0.22 to 0.27 ns that metal alone cannot balance. ``RESET_B`` needs the core reset or a 1, and the group holds no ``sg13g2_tiehi``. With ``SCE`` and ``SCD`` tied low the new flop is in no chain, and the scan shift simulation, which only walks the chains, would not see the loss of full scan.
      - minor
-     - Kept as planned, with the cost written in the integration notes (Spare cells). The tree splits a net's registers into clusters of nearly equal size, so most leaves drive fewer than eight (in run R3, 837 of 1,103) and can take one more clock pin, and ``RESET_B`` takes the core reset, which passes every group. A flop added this way stays out of the scan chains, which is the price of a metal-only fix. Tying the spare flops into the tree and the chains now would clock them at full load for a fix that may never come.
+     - Kept as planned, with the cost written in the integration notes (Spare cells). The tree splits a net's registers into clusters of nearly equal size, so most leaves drive fewer than eight (in run R3, 837 of 1,103, and in run S3, 895 of 1,161 register leaves) and can take one more clock pin, and ``RESET_B`` takes the core reset, which passes every group. A flop added this way stays out of the scan chains, which is the price of a metal-only fix. Tying the spare flops into the tree and the chains now would clock them at full load for a fix that may never come.
      - open: a metal-only fix is not part of this revision
    * - S7
      - The requirements ask that every cell serve the function. The 51 planned groups add 612 cells (nine spares and three ties each) and about 8,160 um2, all with open outputs, so none of them serves a function of this revision.
@@ -151,7 +151,7 @@ The clock tree and the spare cells were added to the specification after the fir
    * - S9
      - The pad's net is sized for about 0.12 ns of slew, and 800 um is said to lift it past 0.3 ns, yet a gated net may span about 1,000 um from a root beside its gate with no repeater. Pin 0's gate net reaches both SRAM clock buffers of its pair (893 um wide) and registers over its 1,295 um region. Modelled as 0.6 kohm driving 2.49 ohm and 0.162 fF per um with 80 fF of branch inputs along the wire, a 650 um leg ends with about 0.33 ns of slew and a 1,000 um leg with about 0.55 ns, 0.17 and 0.31 ns later than its near end. The centre buffer drives four tap legs at once. If it is an ``sg13g2_buf_8`` with each first repeater 500 um out it sees 356 fF, which gives 0.34 ns of delay and 0.29 ns of output slew, against 0.20 and 0.09 ns for one leg. The specification states no clock slew limit, so none of this fails a check.
      - minor
-     - Shown in run R3: sign-off found 66 register clock pins over its 150 ps at typical, worst 267 ps at ``u_core.flag_clear[11]``, all under leaves whose registers spread over more than 390 um, where the builder had limited only their number. A leaf's registers now lie within 300 um in x and y, which in R3 kept every other leaf at 112 ps or less. The centre buffer and the long legs of the pins' nets drive buffer inputs, not clock pins, and are left as they are.
+     - Shown in run R3: sign-off found 66 register clock pins over its 150 ps at typical, worst 267 ps at ``u_core.flag_clear[11]``, all under leaves whose registers spread over more than 390 um, where the builder had limited only their number. A leaf's registers now lie within 300 um in x and y, which in R3 kept every other leaf at 112 ps or less. In run S3, built with the limit, sign-off's worst register clock-pin slew at typical is 117.6 ps with no pin over. The centre buffer and the long legs of the pins' nets drive buffer inputs, not clock pins, and are left as they are.
      - sign-off ``clocks`` (clock-pin slew at typical)
    * - S10
      - The Clocks section hangs each edge's output registers and its ``FCLK`` gate on one branch. Under the new tree ``u_fclk_s_gate`` is shared logic on the pad's root by the west pads, while the output registers of pins 0 and 1 sit under their own pin gates, below the centre buffer and two different taps. ``P0_CODE`` and ``FCLK_S`` then part at the pad's root, with about 2.6 ns against 1.5 ns of clock path at slow and 1.3 against 0.75 ns at fast. On-chip variation of 5% then takes about 0.10 ns of output hold at fast, against about 0.03 ns on a shared branch, where run W1 had +0.132 ns in all.
@@ -161,7 +161,7 @@ The clock tree and the spare cells were added to the specification after the fir
    * - S11
      - The subsection places neither ``clk_mux_cell`` nor the ``SCLK`` tree, and does not say in which mode the branches are matched. In ``func``, case analysis blocks the mux's ``CLK`` input, so that branch gets no chain. In ``capture`` the ``spi_slave`` flops then see ``CLK`` about 0.9 ns after the pad at slow (root, mux, its root and a leaf), while the ``chip_regs`` access registers, chained to the pin registers, see it at about 3.0 ns. Hold on the 49 held-word bits into ``chip_regs`` fails by about 1.7 ns at slow and 0.8 ns at fast, and the scan hops out of ``spi_slave`` fail the same way in ``shift``. Repairing this in place adds about 2 ns of delay cells to paths that ``func`` times with ``set_max_delay``.
      - minor
-     - Partly shown in run R3: sign-off found ``u_core.u_spi_slave.shift[0]`` 0.543 ns before the mean clock arrival in ``capture`` (limit 0.5 ns), since the tree stage's one chain on the mux's ``CLK`` input gave less than its cells' nominal delay, and the ECO, on the routed stage's parasitics, saw the register within its 0.35 ns allowance. The tree stage now sets that chain in two passes, and the ECO corrects port registers beyond 0.2 ns. Hold in ``capture`` and ``shift`` was met in R3 (sign-off slack).
+     - Partly shown in run R3: sign-off found ``u_core.u_spi_slave.shift[0]`` 0.543 ns before the mean clock arrival in ``capture`` (limit 0.5 ns), since the tree stage's one chain on the mux's ``CLK`` input gave less than its cells' nominal delay, and the ECO, on the routed stage's parasitics, saw the register within its 0.35 ns allowance. The tree stage now sets that chain in two passes, and the ECO corrects port registers beyond 0.2 ns. In run S3 the same register lies 0.452 ns from the mean in ``capture`` at slow, within the limit. Hold in ``capture`` and ``shift`` was met in R3 and in S3 (sign-off slack).
      - sign-off setup and hold in ``shift`` and ``capture`` at both corners
    * - S12
      - The chains bring the shared registers to the pin registers, about 3.0 ns after the pad's root at slow and 1.5 ns at fast. The ``START`` capture register in ``start_ctrl`` is one of them, but ``START`` may change 2 ns after the edge. Its hold is then about -1.1 ns at slow and +0.4 ns at fast before repair.

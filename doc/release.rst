@@ -1,3 +1,47 @@
+Release 1.2
+===========
+
+Release 1.2 of Barograph-ETG is the chip that run S3 built: one ``make -k -j3 signoff`` from an empty build folder in a fresh clone at commit c85c760, where sign-off also compares the locked files. Every stage, the hand-off views and both sign-off runs ran at that commit, and nothing was stopped or resumed. The RTL is that of release 1.1, frozen at commit 8b333cf. The release is signed off: S3's whole sign-off run with the release bars ends SIGNOFF PASS for ``barograph`` with 30 checks passing (runs, Whole sign-off run), and every own check in the same make passed, with make's status 0. The records and documents that describe it are those of the commit that carries this note. Against c85c760 that commit changes no stage of the flow, and adds the one row of ``signoff/pending`` (Known limits), which names no sign-off item.
+
+Against release 1.1:
+
+* The clock tree is built by the flow to the plan in the specification (Clocks, Clock tree). It holds 1,566 buffers (24,384 um2) where release 1.1 had 3,014 (116,067 um2), and the clock draws 6.13 mW at full load where it drew 14.59 mW. Standard-cell power at full load fell from 26.14 to 17.45 mW. The skew over the ``CLK`` registers at slow is 0.554 ns by sign-off (1.70 ns before), and 441 hold cells and 215 balancing cells remain of 1,164 and 237.
+* 51 spare-cell groups (612 cells, 8,143 um2, 0.98% of the standard-cell area) stand in both pin bands and in the shared logic, so that a later functional fix can be made in metal only. Their list is in the integration notes (Spare cells).
+* The clock tree stage's port-register search takes only registers whose one clock is ``CLK``, which leaves 45 SPI port registers where release 1.1 balanced 92.
+* Sign-off reads the kit's released cell views for every corner, and the own static-drop figure uses the technology LEF's resistances (runs, Clock tree to a plan, Correlations).
+* The ECO repairs setup to 0.1 ns above zero, and the closing stage repairs setup by sizing on its own extraction, which in S3 read sign-off's slow setup to the picosecond (+0.359 ns).
+
+Contents
+--------
+
+The hand-off is built from the final database of a clean checkout by ``make views`` and is never committed. The README lists each view with its make target.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Where
+   * - Sealed and filled GDS, LEF abstract, Liberty for the slow, typical and fast corners, the final netlist with and without supply pins, SPEF for each corner, SDC for each mode
+     - ``build/flow/final/`` after ``make views``
+   * - Pad order, keep-out, supplies, event-output window, ``START``, SPI and reset timing, test-mode timing, spare-cell groups
+     - Barograph-ETG integration notes (figures of run S3)
+   * - Power of the four workloads and static drop per rail
+     - runs, Power of run S3
+   * - Clock tree, setup and hold, power and area against release 1.1
+     - runs, Clock tree to a plan, Run S3
+   * - Sign-off figures
+     - runs/signoff.csv, written by S3's record run
+
+Known limits
+------------
+
+* The clock tree's mean insertion at slow is 3.253 ns by the own clock-arrival script and 3.049 ns by sign-off, against the project's target of 3.0 ns. Three tree designs (trials T16, T18 and T21, the last two routed in runs R3 and S3) did not reach it, and the item stands in ``signoff/pending`` with its cause (runs, Clock tree to a plan, Mean insertion). No limit of the specification and no sign-off check binds it, and every timing check passes.
+* A rebuild of commit c85c760 gives a signed-off chip, but not S3's database bit for bit. The detailed placer's result depends on where the process's memory lands, which parted run R4 from S3 at the clock tree stage (runs, Clock tree to a plan, Run S3). The flow does not yet run with address-space randomization off.
+* The kit's metal fill lands in the northeast keep-out (integration notes, Keep-out for the monitor).
+* A spare flop that a metal-only fix puts to use joins no scan chain (integration notes, Spare cells).
+
+Release 1.1 stays buildable from its own commits, which this release leaves as they are.
+
 Release 1.1
 ===========
 

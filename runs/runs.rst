@@ -268,3 +268,27 @@ Runs
      -
      -
      - 0.818
+   * - R4, ``make -k -j3 signoff`` from an empty build folder at commit c85c760, stopped with its working session during the sign-off run; its final database, filled afterwards, served as a preview (tree_plan.rst)
+     - sealed, filled GDS; preview sign-off with the release bars PASS (29 checks)
+     - +0.060
+     - 0
+     - +0.044
+     - 0
+     - 0 DRC, 0 router violations, LVS 24 of 24
+     - 0.834
+   * - trial T22, the clock tree stage's first detailed placement alone, run again on R4's placed database with the same input (tree_plan.rst)
+     - clock tree, first legalization
+     - seven runs reported 2,378,694 to 2,378,696 um of wire before legalization, at 8 threads and at 1; three runs with address-space randomization off all reported 2,378,694 um
+     -
+     -
+     -
+     -
+     -
+   * - S3, release 1.2: ``make -k -j3 signoff`` from an empty build folder at commit c85c760 (tree_plan.rst, signoff.rst)
+     - sealed, filled GDS; SIGNOFF PASS with the release bars (30 checks)
+     - +0.359
+     - 0
+     - +0.035
+     - 0
+     - 0 DRC, 0 router violations, LVS 24 of 24
+     - 0.833

@@ -1,6 +1,73 @@
 Whole sign-off run
 ==================
 
+Run S3, release 1.2
+-------------------
+
+Run S3 is the release run of release 1.2 (runs, Clock tree to a plan): one ``make -k -j3 signoff`` from an empty build folder in a fresh clone at commit c85c760, where sign-off also compares the locked files. The make ran a record run of the checks whose figures runs/signoff.csv keeps (``--record``, ``build/flow/signoff_full_record``, 4 minutes) and then the whole run with the release bars (``signoff run signoff/barograph.toml -j 8 --release``, ``build/flow/signoff_full``, 23 minutes, DRC the longest at 1,368 s), on the final database, netlist and filled GDS of the same make. The whole make took 2 h 1 min on 15 cores. The record run wrote runs/signoff.csv, and the whole run gave::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  design       14 of 14 items passed, 1 s
+    PASS  bench        16 of 16 items passed, 28 s
+    PASS  coverage     3 of 3 items passed, 99 s
+    PASS  mutants      2 of 2 items passed, 775 s
+    PASS  gatesim      24 of 24 items passed, 395 s
+    PASS  equiv        6 of 6 items passed, 115 s
+    PASS  rtl          6 of 6 items passed, 701 s
+    PASS  crossings    13 of 13 items passed, 111 s
+    PASS  grid         11 of 11 items passed, 129 s
+    PASS  routing      6 of 6 items passed, 450 s
+    PASS  power        4 of 4 items passed, 445 s
+    PASS  ir           2 of 2 items passed, 554 s
+    PASS  drc          3 of 3 items passed, 1368 s
+    PASS  lvs          24 of 24 items passed, 1117 s
+    PASS  slack        84 of 84 items passed, 169 s
+    PASS  clocks       26 of 26 items passed, 362 s
+    PASS  electrical   37 of 37 items passed, 164 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS barograph: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The other eleven passing checks are size, structure, placement, macros, antenna, corners, parasitics, sdc, constrained, exceptions and goals. Their worst items in ``func``::
+
+    setup/func/slow_1p08V_125C: +0.3586 ns
+    hold/func/fast_1p32V_m40C: +0.0353 ns
+    port_skew/func/slow_1p08V_125C/CLK: 0.19689 ns (at most 0.5), u_core.g_pin[2].u_pin/fine[3]$_DFF_PN0_/CLK at 3.246, mean 3.049; 0 of 39 port registers over
+    port_skew/capture/slow_1p08V_125C/CLK: 0.45153 ns (at most 0.5), u_core.u_spi_slave.shift[0]$_DFF_PN0_/CLK at 2.593, mean 3.044; 0 of 45 port registers over
+    slew/func/typ_1p20V_25C: 117.64 ps (at most 150), u_core.g_pin[0].u_pin/g_subch[3].u_reader.credits[0]$_DFF_PN0_/CLK; 0 of 7668 pins over
+    drop/VDD: 0.25992 % (at most 1.6), 3.12 mV at clkbuf_266 (1009.9, 571.271)
+    drop/VSS: 0.23708 % (at most 1.6), 2.84 mV at clkbuf_122 (1251.24, 1541.86)
+    top/barograph_chip: compared 169749 instances, 44690 nets and 52 ports
+
+Power at full load is 107.1 mW at typical (pads 77.2, SRAMs 12.2, clock 6.13). Signal wiring is 2.99 m with 359,953 vias, nothing on Metal1 or the top metals, and placement utilization is 53.8% of the core with the macros. DRC ran 591 rules and found no violation. It does not count 914 markers inside the kit's black boxes, where a bond pad meets its I/O cell, and the kit's extra rules were not run, since the command leaves them out above 10,000 cells. The row in ``signoff/pending`` names the tree's mean insertion, a target of this project that no sign-off check judges, so it covers no item of the run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Own check in the same make
+     - Result
+   * - clock-gated ``CLK`` flops
+     - 99.46% (7,531 of 7,572), pass
+   * - four-state reset, RTL and final netlist
+     - no unknown signal, pass
+   * - standard-cell power ratios, routed SPEF, and the power table
+     - full load 17.449 mW, all armed 1.443 mW (8.27%), one pin 5.632 mW (32.28%), pass
+   * - static drop with the BIST running
+     - 0.083% (1.00 mV) at 17.1 mW, pass
+   * - scan shift, final netlist
+     - four chains of 1,916 to 1,917 flops, 256 bits each, no error; a copy with chain 1 cut fails, pass
+   * - clock arrivals of the routed tree
+     - event output registers -0.110 to +0.168 ns from their forwarded-clock gate at slow, pass
+   * - floorplan after placement and in the final database, pad order
+     - utilization 52.4%, keep-out empty, 68 pads in order, pass
+   * - spare cells
+     - 51 groups, 612 cells, 0.98% of the area, farthest cell 185.1 um, pass
+   * - SRAM enables, RTL and both netlists; BIST with an injected fault, RTL and final netlist
+     - pass
+   * - area by class, clock groups
+     - written (runs, Clock tree to a plan), pass
+
+Every failing case in the same make failed as it must, and make ended with status 0.
+
 Run R3 (trial)
 --------------
 

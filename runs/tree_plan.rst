@@ -125,7 +125,7 @@ The sign-off figures below come from one whole run, without the release bars, on
 
    R3's routed chip, without the supply straps and top metals.
 
-.. figure:: spare_groups.png
+.. figure:: r3_spare_groups.png
 
    R3's 51 spare-cell groups, highlighted (``make spare-image``). The groups are small marks on a 260 um grid in the pin bands, the middle band and the channels.
 
@@ -403,4 +403,327 @@ Three trials took R3's faults back through the stages that made them. None of th
      - The clock tree stage on R3's placed database, with each leaf's registers within 300 um in x and y, the SPI mux's tree matched on its own and its chain set in two passes
      - 1,566 tree buffers (24,384 um2), 195 balancing cells, 366 hold cells, CLK register skew 0.467 ns at slow on placement parasitics. The worst register clock-pin slew at typical is 0.122 ns with no pin over 150 ps, where R3's tree had 0.52 ns and 63 pins over on the same parasitics. No port register lies more than 0.3 ns from the mean, where R3's tree left the SPI registers 0.34 to 0.37 ns early.
 
-Open for the release run: the mean insertion target (R3: 3.232 ns own, 3.029 ns sign-off), skew by the own script (R3: 0.604 ns), and the whole sign-off run with the release bars on one build.
+Open for the release run were the mean insertion target (R3: 3.232 ns own, 3.029 ns sign-off), skew by the own script (R3: 0.604 ns), and the whole sign-off run with the release bars on one build. Run S3 below settles all three.
+
+Run S3, release 1.2
+-------------------
+
+Run S3 is the release run of release 1.2: ``make -k -j3 signoff`` from an empty build folder in a fresh clone at commit c85c760, where sign-off also compares the locked files. Every stage, the views and both sign-off runs ran at that commit, and nothing was stopped or resumed. S3 carries every fix after R3. Its sign-off lines are in runs, Whole sign-off run.
+
+Run R4 had built the same commit from an empty build folder before, and was stopped with its working session during its sign-off run, before the filled GDS was written. Its stages took 1 h 15 min from synthesis to the final database. R4's final database, filled afterwards by the flow's fill step, served as a preview while S3 ran, and its whole sign-off run with the release bars gave SIGNOFF PASS with 29 checks. R4 and S3 are not the same layout, although commit, inputs and thread count are. Their databases are equal up to placement and part at the clock tree stage, whose first detailed placement reported 2,378,636.9 um of wire in R4 and 2,378,718.5 um in S3. In trial T22 that step ran alone on R4's placed database, and the database going into it had the same checksum every time. Seven runs reported 2,378,694 to 2,378,696 um before legalization (four at 8 threads, three at 1 thread), and three runs with address-space randomization off (``setarch -R``) all reported 2,378,694 um. The detailed placer's result therefore depends on where the process's memory lands, and the flow does not yet run with randomization off. R4's figures are not used below.
+
+The tree stage built 1,539 buffers, and the port-register search found 45 SPI port registers, where the search of release 1.1 took 92::
+
+    TREE buffers by master: sg13g2_buf_4 1187 sg13g2_buf_8 238 sg13g2_buf_2 114
+    PORT 7 port registers of CLK, 5 with a branch of their own, 45 SPI port registers, 5 delay cells, mean 3.466 ns
+    SRAM u_core.g_pin\[3\].u_pin/g_sram\[1\].u_sram.u_macro clock lead 0.780 ns, 0 delay cells added
+
+The tree in the final database holds 27 more buffers, all placed by the same stage: the eight SRAM clock buffers (``sg13g2_buf_4``), the five port registers' branch buffers and the two forwarded-clock gate matches (``sg13g2_buf_2``), and the two forwarded-clock branch buffers (``sg13g2_buf_16``) with their ten leaves (``sg13g2_buf_8``). The ECO and the closing stage added no tree buffer.
+
+The plan was judged at the tree stage (placement parasitics) and again on S3's global routes (``scripts/clock_groups.tcl`` with the global routes' parasitics in place of the SPEF), before detailed routing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage, slow, late
+     - Pin registers, mean (min to max)
+     - ``CLK`` register skew
+     - Mean insertion
+   * - tree stage
+     - 3.434 to 3.542 (3.189 to 3.675)
+     - not printed
+     - not printed
+   * - global route
+     - 3.437 to 3.541 (3.215 to 3.728)
+     - 0.676
+     - 3.499
+   * - routed and extracted (below)
+     - 3.216 to 3.303 (2.987 to 3.538)
+     - 0.588
+     - 3.253
+
+Global routing had no overflow on any layer. The ECO's sessions and the closing stage read::
+
+    ECO capture before: setup -2.480 ns, hold -0.179 ns
+    ECO capture after: setup 0.092 ns, hold 0.050 ns
+    ECO func after: setup 0.136 ns, hold 0.050 ns
+    CLOSING before slow: setup 0.049 ns, hold 0.085 ns
+    CLOSING before fast: setup 2.981 ns, hold 0.008 ns
+    CLOSING setup: 1 cells sized up, slow 0.359 ns
+    CLOSING round 1: 6 delay cells, 0 data pins still under 0.05 ns
+    CLOSING after slow: setup 0.359 ns, hold 0.145 ns
+    CLOSING after fast: setup 2.981 ns, hold 0.051 ns
+    NAMES 17 nets renamed
+
+The closing stage's setup at slow is sign-off's to the picosecond (+0.359 ns), and its hold at fast reads 0.016 ns more than sign-off's (+0.051 against +0.035 ns).
+
+.. figure:: barograph_routed.png
+
+   S3's routed chip, without the supply straps and top metals (``make image``).
+
+.. figure:: spare_groups.png
+
+   S3's 51 spare-cell groups, highlighted (``make spare-image``).
+
+Tree of S3 against S2
+~~~~~~~~~~~~~~~~~~~~~
+
+Routed and extracted, from ``make clock-groups`` (late at slow, early at fast, with the 5% derate, over the 7,572 ``CLK`` registers), and sign-off's clock arrivals at the same registers from S3's timing run in ``func``, which carry no derate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - S2
+     - S3
+     - Target
+     - Result
+   * - tree buffers
+     - 3,014 (about 2,490 ``sg13g2_buf_16``, 480 dummy loads)
+     - 1,566 (1,195 ``sg13g2_buf_4``, 248 ``_8``, 121 ``_2``, 2 ``_16``)
+     - at most 1,600
+     - met
+   * - tree buffer area (um2)
+     - 116,067
+     - 24,384
+     - at most 40,000
+     - met
+   * - clock group power at full load (mW)
+     - 14.585
+     - 6.132
+     - at most 9.5
+     - met
+   * - standard-cell power at full load (mW)
+     - 26.143
+     - 17.449, 8.694 lower, where the clock fell by 8.453
+     - lower by at least the clock's saving
+     - met
+   * - skew over the ``CLK`` registers at slow (ns)
+     - 1.70 (sign-off)
+     - 0.588 (own), 0.554 (sign-off)
+     - at most 0.6
+     - met
+   * - clock gates and SRAM clock pins at slow (ns)
+     -
+     - gates 1.175 to 3.315, SRAM clock pins 2.505 to 2.723
+     - given beside
+     -
+   * - mean insertion at slow (ns)
+     - 3.56 (sign-off)
+     - 3.253 (own), 3.049 (sign-off)
+     - at most 3.0
+     - missed
+   * - skew and mean at fast (ns)
+     -
+     - 0.177 and 1.131 (own), 0.190 and 1.216 (sign-off)
+     -
+     -
+   * - hold cells
+     - 1,164 (18,902 um2)
+     - 441 (7,190 um2)
+     - fewer than S2
+     - met
+   * - balancing cells
+     - 237 (2,379 um2)
+     - 215 (2,332 um2)
+     - fewer than S2
+     - met
+
+Sign-off's own clock skew figure in the same run, 0.699 ns, takes in the eight SRAM clock pins, which lead on purpose.
+
+S3's arrivals by group (ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Slow, late mean (min to max)
+     - Fast, early mean (min to max)
+   * - trunk, at the four pin gates
+     - 1.846 (1.782 to 1.974)
+     - 0.637 (0.610 to 0.672)
+   * - shared logic, 248 registers (``SCLK`` registers among them)
+     - 2.655 (1.831 to 3.241)
+     - 0.936 (0.639 to 1.151)
+   * - pin 0
+     - 3.240 (2.988 to 3.451)
+     - 1.134 (1.038 to 1.196)
+   * - pin 1
+     - 3.303 (2.987 to 3.538)
+     - 1.139 (1.031 to 1.208)
+   * - pin 2
+     - 3.216 (3.004 to 3.407)
+     - 1.125 (1.044 to 1.188)
+   * - pin 3
+     - 3.265 (3.061 to 3.435)
+     - 1.128 (1.054 to 1.188)
+   * - event outputs, ``FCLK_S`` branch
+     - 3.178 (3.071 to 3.284)
+     - 1.092 (1.061 to 1.124)
+   * - event outputs, ``FCLK_N`` branch
+     - 3.345 (3.205 to 3.465)
+     - 1.160 (1.123 to 1.193)
+   * - port registers' own branches, 5 registers
+     - 3.159 (3.088 to 3.235)
+     - 1.124 (1.098 to 1.151)
+   * - SRAM clock pins
+     - 2.505 to 2.723
+     - 0.853 to 0.933
+   * - clock gates
+     - 1.175 to 3.315
+     - 0.408 to 1.155
+
+The event output registers lie -0.110 to +0.168 ns from their forwarded-clock gate at slow, -0.048 to +0.096 at typical and -0.034 to +0.047 at fast, in ``func``, ``bist`` and ``capture`` (``make check-clock-skew``, limit 0.5 ns), and the SRAM clocks lead their pin's registers by 0.70 to 0.82 ns at slow and 0.27 to 0.33 ns at fast. The earliest ``CLK`` register at slow is ``u_core.run`` at 2.950 ns, and the latest ``u_core.g_pin[1].u_pin/g_sram[1].rdata[8]`` at 3.538 ns.
+
+Mean insertion, the one miss
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mean insertion misses its target by 0.253 ns by the own script and by 0.049 ns by sign-off, whose arrivals carry no derate. The trace of S3's latest register at slow shows where the time goes (output arrival of each cell, ns)::
+
+    u_pad_clk (sg13g2_IOPadIn)          (140, 964)    0.424
+    clkbuf_43 (sg13g2_buf_8)            (355, 964)    0.604
+    clkbuf_47 (sg13g2_buf_8)            (855, 968)    0.797
+    clkbuf_48 (sg13g2_buf_8)            (1355, 960)   0.973
+    clkbuf_31 (sg13g2_buf_8)            (1650, 1058)  1.201   centre buffer
+    clkbuf_33 (sg13g2_buf_8)            (2150, 1058)  1.411
+    clkbuf_34 (sg13g2_buf_8)            (2278, 586)   1.580
+    clkbuf_32 (sg13g2_buf_8)            (2198, 563)   1.785   pin 1's tap
+    clock_delay_125 (sg13g2_buf_2)      (2269, 582)   1.973
+    u_pin_gate.u_gate (sg13g2_slgcp_1)  (2278, 582)   2.166   pin 1's gate
+    clkbuf_182 (sg13g2_buf_8)           (2271, 582)   2.446
+    clkbuf_181 (sg13g2_buf_8)           (2196, 548)   2.759
+    _14128_ (sg13g2_slgcp_1)            (2341, 563)   2.988   a gate under pin 1's gate
+    clkbuf_970 (sg13g2_buf_4)           (2338, 563)   3.239
+    clkbuf_967 (sg13g2_buf_4)           (2496, 571)   3.533   leaf
+
+The ``CLK`` pad sits on the west edge, and the trunk runs 1,500 um east to the core's centre and out again to each pin's tap, so that the four pins' gates see the clock within 0.2 ns of each other. The pad cell takes 0.42 ns and each ``sg13g2_buf_8`` stage of the trunk about 0.2 ns, 1.8 ns in all before the first gate. Below it the pin registers sit behind two gates, the pin gate and a sub-channel or data gate, each about 0.7 ns with its root and branch, so the pin registers average 3.2 to 3.3 ns. The shared registers and the event output branches are matched to that level, as the plan asks. The tree-stage trials moved the spread but not that level: T16's centre tap evened the pins' gates, and T18 and T21 cut the balancing chains and the leaves' width, and the two routed runs of the plan (R3 and S3) gave 3.232 and 3.253 ns by the own script. What would lower it, and was not tried: ``sg13g2_buf_16`` on the trunk to the centre with fewer stages, or taps fed along the shortest path from the pad with only the nearer pins held back, at the cost of the balancing cells that the plan removes. The miss stands in ``signoff/pending`` with this figure and cause.
+
+Setup and hold of S3 against S2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Worst slack by sign-off (ns), from S3's record run with the kit's released cell views. S2's figures come from its whole run with the older cell views that sign-off took then (see Correlations), and S2's typical setup was not recorded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup slow S2 / S3
+     - Setup typical S3
+     - Setup fast S2 / S3
+     - Hold slow S2 / S3
+     - Hold typical S2 / S3
+     - Hold fast S2 / S3
+   * - ``func`` and ``bist``
+     - +0.170 / +0.359
+     - +2.517
+     - +2.990 / +2.981
+     - +0.127 / +0.145
+     - +0.099 / +0.082
+     - +0.070 / +0.035
+   * - ``capture``
+     - +0.170 / +0.359
+     - +2.620
+     - +3.517 / +3.525
+     - +0.127 / +0.145
+     - +0.099 / +0.082
+     - +0.070 / +0.035
+   * - ``shift``
+     - +16.235 / +16.562
+     - +18.641
+     - +18.782 / +18.995
+     - +0.127 / +0.145
+     - +0.099 / +0.082
+     - +0.070 / +0.035
+
+Setup at slow is 0.19 ns better than S2's, although sign-off now reads the released cell views, which cost about 0.15 ns on the same paths. Hold at fast is 0.035 ns lower, since the smaller tree leaves fewer hold cells (441 against 1,164), and the closing stage repairs to 0.05 ns on its own extraction, which reads 0.016 ns more than sign-off here.
+
+Power of S3 against S2
+~~~~~~~~~~~~~~~~~~~~~~
+
+Power at typical of every workload (``make power-table`` on the final database, runs, Power of run S3):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Workload
+     - Logic S2 / S3 (mW)
+     - Clock S2 / S3 (mW)
+     - Standard cells S2 / S3 (mW)
+     - Of full load S2 / S3
+     - Limit
+   * - full load
+     - 11.558 / 11.317
+     - 14.585 / 6.132
+     - 26.143 / 17.449
+     - 100% / 100%
+     -
+   * - all pins armed
+     - 0.196 / 0.196
+     - 1.623 / 1.247
+     - 1.819 / 1.443
+     - 6.96% / 8.27%
+     - 15%
+   * - one pin running
+     - 3.247 / 3.168
+     - 4.846 / 2.463
+     - 8.093 / 5.632
+     - 30.96% / 32.28%
+     - 40%
+   * - memory BIST
+     - 0.796 / 0.771
+     - 2.851 / 1.669
+     - 3.646 / 2.440
+     - 13.95% / 13.98%
+     -
+
+Standard-cell power at full load fell by 8.694 mW, more than the clock's 8.453 mW. Both ratios rose, since the full load fell more than the idle workloads, and both stay within their limits. The own static drop at full load is 0.26% on ``VDD`` (3.08 mV) and 0.24% on ``VSS`` (2.82 mV), against sign-off's 0.26% (3.11 mV) and 0.24% (2.87 mV) on the same database.
+
+Area of S3 against S2
+~~~~~~~~~~~~~~~~~~~~~
+
+Standard-cell area by class in um2 (cell count), final database (``make area-breakdown``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - S2
+     - S3
+   * - logic
+     - 232,089 (26,093)
+     - 232,022 (26,093)
+   * - flops and latches
+     - 486,903 (7,668)
+     - 486,896 (7,668)
+   * - clock gates
+     - 8,729 (283)
+     - 8,729 (283)
+   * - clock tree buffers
+     - 116,067 (3,014)
+     - 24,384 (1,566)
+   * - balancing delay cells
+     - 2,379 (237)
+     - 2,332 (215)
+   * - hold cells
+     - 18,902 (1,164)
+     - 7,190 (441)
+   * - window delay cells
+     - 6,944 (502)
+     - 7,457 (546)
+   * - repair buffers
+     - 50,992 (6,428)
+     - 51,148 (6,427)
+   * - ties
+     - 3,796 (523)
+     - 3,796 (523)
+   * - antenna diodes
+     - 1,089 (200)
+     - 1,317 (242)
+   * - spare cells
+     - 0
+     - 8,143 (612)
+   * - standard cells in all
+     - 927,890 (46,112)
+     - 833,414 (44,616)
+
+At placement S3 has 785,457 um2 (S2 777,499, the difference being the spare cells) and after the tree 823,961 (S2 917,613). The spare cells take 0.98% of the final standard-cell area, and no standard cell lies farther than 185.1 um from a group's centre (``make check-spare-cells``).

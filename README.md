@@ -4,59 +4,59 @@ Barograph-ETG is a four-pin event timing generator for tester channel cards. Eac
 
 ![Barograph-ETG after routing: pad ring, two SRAM rows, pin bands and the empty northeast keep-out](runs/barograph_routed.png)
 
-The routed chip of run S2, streamed with its seal ring (runs/closure.rst).
+The routed chip of run S3, release 1.2, without the supply straps and top metals (runs, Clock tree to a plan).
 
-The specification is in `doc/`: the design (Barograph-ETG specification), the ports and registers (Barograph-ETG interface), integration notes for the card with the pad order, the review table and the release note. Run records are in `runs/`.
+The specification is in `doc/`: the design (Barograph-ETG specification), the ports and registers (Barograph-ETG interface), integration notes for the card with the pad order and the spare-cell groups, the review table and the release note. Run records are in `runs/`.
 
 ## Status
 
-The design is signed off: the whole `signoff run` of run S2 gives SIGNOFF PASS for `barograph` (28 checks pass, none fails, none is pending; lock, frozen, rebuilt, levels, faults and record do not apply to this level). Run S2 rebuilt the whole chip from an empty build folder in a fresh clone of main with `make -k -j3 signoff`:
+Release 1.2 is signed off. Run S3 built the chip with one `make -k -j3 signoff` from an empty build folder in a fresh clone at commit c85c760, where sign-off also compares the locked files. Every stage, the hand-off views and both sign-off runs ran at that commit. The record run (`--record`) gives the figures in runs/signoff.csv, and the whole run with the release bars (`--release`) gives SIGNOFF PASS for `barograph`: 30 checks pass, the comparison with the locked files among them, none fails, and frozen, rebuilt, levels and faults do not apply for `barograph`. Every own check in the same make passed, and each failing case failed as it must (make's status 0).
 
-* The make started at commit 71fde93 and was stopped during the ECO stage. The clone was then brought forward to commit f8f6a48, which adds the closing stage after the ECO, and the same `make -k -j3 signoff` ran again in the same folder. No input of a stage up to routing changed between the two commits, so make kept synthesis to routing, and the ECO and every later stage ran at f8f6a48.
-* Before the sign-off run began, commits aa67d10 and 18081df emptied `signoff/pending`, since trial T9 and S2's own timing showed that none of its rows would fail. They change no stage input.
-* Every own check in that make passed, and each failing case failed as it must, except one record: `area-breakdown` failed because the closing stage's one buffer fitted none of its classes. Commit 3212786 adds that class, and `make area-breakdown test-area-breakdown-fails` then passed on S2's databases.
+Against release 1.1 (run S2) the clock tree is built to the plan in the specification (Clocks, Clock tree) and holds 1,566 buffers (24,384 um2) where S2 had 3,014 (116,067 um2). The clock draws 6.13 mW at full load where it drew 14.59 mW, and 51 spare-cell groups stand in the layout for metal-only fixes. The tree meets its targets except the mean insertion at slow, which is 3.253 ns by the own clock-arrival script and 3.049 ns by sign-off against 3.0 ns. That item stands in `signoff/pending` with its cause (runs, Clock tree to a plan, Mean insertion), since three tree designs did not reach it. Sign-off's items all pass, so the row covers no failing check.
 
-runs/closure.rst gives the causes and fixes by class, from W1 through S1 to S2, and the trials that led to them. runs/signoff.rst holds the run's lines.
-
-Release 1.1 is declared from this run (doc/release.rst): the hand-off views are built by `make views` from S2's final database.
-
-Main has moved on since release 1.1, towards release 1.2, and its flow is not signed off yet. The clock tree is now built by the flow itself to the plan in the specification (Clocks, Clock tree), 51 spare-cell groups stand in the layout for metal-only fixes, sign-off reads the kit's released cell views, and the own static-drop figure uses the technology LEF's resistances. Trial run R3 (runs/tree_plan.rst) took the new tree through the whole flow: 1,515 tree buffers (23,502 um2) where S2 had 3,014 (116,067 um2), clock power at full load 5.96 mW where S2 had 14.59, and 488 hold cells where S2 had 1,164. R3 also showed what still fails: one setup path at slow by 0.031 ns with the released cell views, 66 register clock pins over sign-off's 150 ps slew limit at typical, and one SPI register 0.543 ns from the mean clock arrival in capture, each fixed in the flow since and not yet run. The figures below are S2's, for release 1.1.
+Two builds of the same commit are not identical. The detailed placer's result depends on where the process's memory lands, which parted run R4 from S3 at the clock tree stage (runs, Clock tree to a plan, Run S3). Each build is complete and signed off on its own, but a rebuild of this commit will not give S3's database bit for bit.
 
 RTL freeze: the RTL is frozen at commit 8b333cf, and has not changed since. Flat timing across a hierarchy does not apply, since the chip is one level.
 
-Figures from run S2 (commits 71fde93 and f8f6a48, above) unless a row names another run. Sign-off's own figures come from its whole run in `make signoff` (`build/flow/signoff_full`, recorded in runs/signoff.csv), the others from the project's own checks in the same `make signoff`.
+Figures from run S3 unless a row names another run. Sign-off's own figures come from its whole run in `make signoff` (`build/flow/signoff_full`) and its record run (`build/flow/signoff_full_record`, recorded in runs/signoff.csv), the others from the project's own checks in the same `make signoff`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, all pins at one event per cycle | 400 Mevents/s | 400 | S2 bench `workload`, and gatesim on both netlists |
-| Start latency, every run that starts a pin | at most 8 cycles | 6 | S2 bench, all runs |
-| Start latency spread between runs | 0 cycles | 0 | S2 bench, all runs |
-| Logic cells (planned size, the project's own count) | about 31,000 | 34,052 without buffers, 37,198 with | S2 synthesis (`COUNT` lines) |
-| Locked `cells` ceiling | 93,000 | 34,038 logic cells, 46,112 placed cells | S2 `size` |
-| Die area (locked outline) | at most 6,976,200 um2 | 6,976,200 (3300 x 2114 um) | S2 `goals` |
-| Utilization at floorplan, core less keep-out | 52% | 52.1% | S2 `check-floorplan` |
-| Setup, slow corner, extracted, 5% OCV | 0 ns | func, bist and capture +0.170 (pin 1's state to a sub-channel gate enable), shift +16.235 | S2 `slack` |
-| Setup, typical and fast corners | 0 ns | func +2.502 and +2.990, capture +2.619 and +3.517 | S2 `slack` |
-| Hold, every mode, slow / typical / fast | 0 ns | +0.127 / +0.099 / +0.070 | S2 `slack` |
-| Event outputs against `FCLK`, func, every corner | 0.55 to 5.2 ns window | output setup +0.917 ns at slow (`P0_FINE[4]`), output hold +0.112 ns at fast (`P1_FINE[0]`) | S2 `slack` (integration notes) |
-| Capture-mode scan-out | strobe at the next `CLK` edge | all 38 outputs met at slow, worst +0.917 ns; `ERROR` +1.742, `P0_CODE[0]` +1.033, `P2_CODE[0]` +1.143 | S2 `slack` |
-| Port-register skew, slow / typical / fast | 0.5 ns | 0.342 / 0.235 / 0.148 (`core_rst_n` the furthest, in func and bist); capture 0.285 / 0.172 / 0.104 | S2 `clocks` |
-| Clock-pin slew at typical | 150 ps | 100.6 ps | S2 `clocks` |
-| Slew and capacitance limits | none over | none over at any corner | S2 `electrical` |
-| Event output registers against their forwarded-clock gate | 0.5 ns | +0.11 to +0.35 ns at slow, +0.06 to +0.21 at typical, +0.02 to +0.11 at fast | S2 `check-clock-skew` |
-| Static IR drop per rail at full load | at most 1.6% | `VDD` 0.38% (4.56 mV), `VSS` 0.31% (3.67 mV) | S2 `ir` |
-| Static drop per rail, own grid analysis, at full load and at 1.25 times it | 2% at 1.25 times | `VDD` 1.18% and 1.47%, `VSS` 0.61% and 0.77% | S2 `power-table` |
-| Static IR drop with the BIST running | at most 1.6% | 0.134% (1.61 mV) | S2 `check-bist-ir` |
-| Total power at full load (typical) | none | 115.5 mW (pads 77.3, SRAMs 12.2, clock 14.4) | S2 `power` |
-| Standard-cell power, all pins armed | at most 15% of full load | 6.96% (1.819 of 26.143 mW) | S2 `power-table`, routed SPEF |
-| Standard-cell power, one pin running | at most 40% of full load | 30.96% (8.093 mW) | S2 `power-table`, routed SPEF |
-| `CLK`-domain flops behind clock gates | at least 92% | 99.46% | S2 `check-gating` |
-| No unknown control output after reset | none | 0 on the RTL and the final netlist | S2 `check-xprop` |
-| Scan shift through every chain | no error | 4 chains of 1,916 to 1,917 flops, 256 bits each, no error | S2 `scan-shift` |
-| SRAM enabled only in cycles that read or write | 0 idle enabled cycles | 0 (8,872 enabled, all accessed, in `workload`) on the RTL and both netlists | S2 `check-sram-enable`, `check-sram-enable-netlists` |
-| Memory BIST | passes, and flags a faulty macro | passes on the final netlist; one inverted read bit flags exactly that macro on the RTL and the final netlist | S2 gatesim run `bist`, `bist-fault` (runs/bist.rst) |
-| LVS | clean | clean (24 of 24 items) | S2 `lvs` |
-| DRC | clean | clean, 0 violations (914 markers where bond pads meet their I/O cells, inside the kit's black boxes, are not counted by the command) | S2 `drc` |
+| Throughput, all pins at one event per cycle | 400 Mevents/s | 400 | S3 bench `workload`, and gatesim on both netlists |
+| Start latency, every run that starts a pin | at most 8 cycles | 6 | S3 bench, all runs |
+| Start latency spread between runs | 0 cycles | 0 | S3 bench, all runs |
+| Logic cells (planned size, the project's own count) | about 31,000 | 34,052 without buffers, 37,198 with | S3 synthesis (`COUNT` lines) |
+| Locked `cells` ceiling | 93,000 | 34,038 logic cells, 44,616 placed cells | S3 `size`, `placement` |
+| Die area (locked outline) | at most 6,976,200 um2 | 6,976,200 (3300 x 2114 um) | S3 `goals` |
+| Utilization at floorplan, core less keep-out | 52% | 52.4% | S3 `check-floorplan` |
+| Setup, slow corner, extracted, 5% OCV | 0 ns | func, bist and capture +0.359, shift +16.562 | S3 `slack` |
+| Setup, typical and fast corners | 0 ns | func +2.517 and +2.981, capture +2.620 and +3.525 | S3 `slack` |
+| Hold, every mode, slow / typical / fast | 0 ns | +0.145 / +0.082 / +0.035 | S3 `slack` |
+| Event outputs against `FCLK`, func, every corner | 0.55 to 5.2 ns window | output setup +1.030 ns at slow (`P3_FINE[0]`), output hold +0.105 ns at fast (`P0_FINE[3]`) | S3 `slack` (integration notes) |
+| Capture-mode scan-out | strobe at the next `CLK` edge | all 38 outputs met at slow, worst +0.967 ns (`P2_CODE[0]`); `ERROR` +2.142, `P0_CODE[0]` +1.039 | S3 `slack` |
+| Port-register skew, slow / typical / fast | 0.5 ns | 0.197 / 0.122 / 0.076 in func and bist; capture 0.452 / 0.282 / 0.162 (`u_spi_slave.shift[0]`) | S3 `clocks` |
+| Clock-pin slew at typical | 150 ps | 117.6 ps, no pin over | S3 `clocks` |
+| Slew and capacitance limits | none over | none over at any corner | S3 `electrical` |
+| Event output registers against their forwarded-clock gate | 0.5 ns | -0.110 to +0.168 ns at slow, -0.048 to +0.096 at typical, -0.034 to +0.047 at fast | S3 `check-clock-skew` |
+| Clock tree buffers and their area | at most 1,600 and 40,000 um2 | 1,566 and 24,384 um2 | S3 `clock-groups`, `area-breakdown` |
+| Clock group power at full load | at most 9.5 mW | 6.132 mW (S2 14.585) | S3 `power-table` |
+| `CLK` register skew at slow | at most 0.6 ns | 0.588 ns own, 0.554 ns sign-off | S3 `clock-groups`, sign-off arrivals |
+| Mean clock insertion at slow | at most 3.0 ns | 3.253 ns own, 3.049 ns sign-off, missed and pending | S3 `clock-groups`, sign-off arrivals |
+| Hold and balancing delay cells | fewer than S2's 1,164 and 237 | 441 and 215 | S3 `area-breakdown` |
+| Spare cells | a group within 200 um of every cell, under 1.5% of the area | 51 groups, 612 cells, 8,143 um2 (0.98%), farthest cell 185.1 um | S3 `check-spare-cells` |
+| Static IR drop per rail at full load | at most 1.6% | `VDD` 0.26% (3.12 mV), `VSS` 0.24% (2.84 mV) | S3 `ir` |
+| Static drop per rail, own grid analysis, at full load and at 1.25 times it | 2% at 1.25 times | `VDD` 0.26% and 0.32%, `VSS` 0.24% and 0.29% | S3 `power-table` |
+| Static IR drop with the BIST running | at most 1.6% | 0.083% (1.00 mV) | S3 `check-bist-ir` |
+| Total power at full load (typical) | none | 107.1 mW (pads 77.2, SRAMs 12.2, clock 6.13) | S3 `power` |
+| Standard-cell power, all pins armed | at most 15% of full load | 8.27% (1.443 of 17.449 mW) | S3 `power-table`, routed SPEF |
+| Standard-cell power, one pin running | at most 40% of full load | 32.28% (5.632 mW) | S3 `power-table`, routed SPEF |
+| `CLK`-domain flops behind clock gates | at least 92% | 99.46% | S3 `check-gating` |
+| No unknown control output after reset | none | 0 on the RTL and the final netlist | S3 `check-xprop` |
+| Scan shift through every chain | no error | 4 chains of 1,916 to 1,917 flops, 256 bits each, no error | S3 `scan-shift` |
+| SRAM enabled only in cycles that read or write | 0 idle enabled cycles | 0 on the RTL and both netlists, every bench run | S3 `check-sram-enable`, `check-sram-enable-netlists` |
+| Memory BIST | passes, and flags a faulty macro | passes on the final netlist; one inverted read bit flags exactly that macro on the RTL and the final netlist | S3 `bist-fault` |
+| LVS | clean | clean (24 of 24 items; 169,749 instances, 44,690 nets and 52 ports compared) | S3 `lvs` |
+| DRC | clean | clean, 0 violations (914 markers where bond pads meet their I/O cells, inside the kit's black boxes, are not counted by the command) | S3 `drc` |
 
 ## Tools
 
