@@ -36,7 +36,7 @@ Known limits
 ------------
 
 * The clock tree's mean insertion at slow is 3.253 ns by the own clock-arrival script and 3.049 ns by sign-off, against the project's target of 3.0 ns. Three tree designs (trials T16, T18 and T21, the last two routed in runs R3 and S3) did not reach it, and the item stands in ``signoff/pending`` with its cause (runs, Clock tree to a plan, Mean insertion). No limit of the specification and no sign-off check binds it, and every timing check passes.
-* A rebuild of commit c85c760 gives a signed-off chip, but not S3's database bit for bit. The detailed placer's result depends on where the process's memory lands, which parted run R4 from S3 at the clock tree stage (runs, Clock tree to a plan, Run S3). The flow does not yet run with address-space randomization off.
+* Both builds of commit c85c760, R4 and S3, passed sign-off with the release bars, but a rebuild does not give S3's database bit for bit. The detailed placer's result depends on where the process's memory lands, which parted run R4 from S3 at the clock tree stage (runs, Clock tree to a plan, Run S3). Turning address-space randomization off ties the result to the process's environment instead, so it does not make a rebuild repeat (runs, Clock tree to a plan, Run S3).
 * The kit's metal fill lands in the northeast keep-out (integration notes, Keep-out for the monitor).
 * A spare flop that a metal-only fix puts to use joins no scan chain (integration notes, Spare cells).
 

@@ -278,7 +278,7 @@ Runs
      - 0.834
    * - trial T22, the clock tree stage's first detailed placement alone, run again on R4's placed database with the same input (tree_plan.rst)
      - clock tree, first legalization
-     - seven runs reported 2,378,694 to 2,378,696 um of wire before legalization, at 8 threads and at 1; three runs with address-space randomization off all reported 2,378,694 um
+     - seven runs reported 2,378,694 to 2,378,696 um of wire before legalization, at 8 threads and at 1; three runs with address-space randomization off all reported 2,378,694 um, and two more with a longer environment reported S3's and R4's figures
      -
      -
      -

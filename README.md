@@ -14,7 +14,7 @@ Release 1.2 is signed off. Run S3 built the chip with one `make -k -j3 signoff` 
 
 Against release 1.1 (run S2) the clock tree is built to the plan in the specification (Clocks, Clock tree) and holds 1,566 buffers (24,384 um2) where S2 had 3,014 (116,067 um2). The clock draws 6.13 mW at full load where it drew 14.59 mW, and 51 spare-cell groups stand in the layout for metal-only fixes. The tree meets its targets except the mean insertion at slow, which is 3.253 ns by the own clock-arrival script and 3.049 ns by sign-off against 3.0 ns. That item stands in `signoff/pending` with its cause (runs, Clock tree to a plan, Mean insertion), since three tree designs did not reach it. Sign-off's items all pass, so the row covers no failing check.
 
-Two builds of the same commit are not identical. The detailed placer's result depends on where the process's memory lands, which parted run R4 from S3 at the clock tree stage (runs, Clock tree to a plan, Run S3). Each build is complete and signed off on its own, but a rebuild of this commit will not give S3's database bit for bit.
+Two builds of the same commit are not identical. The detailed placer's result depends on where the process's memory lands, which parted run R4 from S3 at the clock tree stage (runs, Clock tree to a plan, Run S3). Both builds passed sign-off with the release bars, but a rebuild of this commit will not give S3's database bit for bit, and turning address-space randomization off only ties the result to the environment.
 
 RTL freeze: the RTL is frozen at commit 8b333cf, and has not changed since. Flat timing across a hierarchy does not apply, since the chip is one level.
 
