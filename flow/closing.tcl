@@ -239,7 +239,7 @@ foreach inst $locked {
 }
 global_route -end_incremental
 
-foreach net [lsort -unique $touched] {
+foreach net [sort_by_name $touched] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }

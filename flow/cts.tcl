@@ -49,7 +49,7 @@ foreach region [$block getRegions] {
     set tap_y [expr {[$box yMin] + $row_dbu}]
   }
   set gates [concat [find_instances "[in_pin $pin]u_pin_gate\\.u_gate$"] \
-                    [lsort [find_instances "[in_pin $pin]g_subch.*\\.u_subch_gate\\.u_gate$"]]]
+                    [sort_by_name [find_instances "[in_pin $pin]g_subch.*\\.u_subch_gate\\.u_gate$"]]]
   set width 0
   foreach gate $gates {
     incr width [[$gate getMaster] getWidth]

@@ -23,10 +23,11 @@ switch $view {
   lib {
     set sdc_mode func
     set ::clock_tree_built 1
+    # The model counts a port's driving cell into every arc, so the board's
+    # drivers are left out of the constraints, and the ports get an ideal edge
+    set sdc_without_drivers 1
     source $::env(SDC_FILE)
     set_propagated_clock [all_clocks]
-    # The model counts a port's driving cell into every arc, so the board's
-    # drivers come off before it is written
     set_input_transition 0.0 [all_inputs]
     read_spef $final/barograph_chip_$corner.spef
     write_timing_model -library_name barograph_chip_$corner $final/barograph_chip_$corner.lib

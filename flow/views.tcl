@@ -360,7 +360,16 @@ proc port_registers {} {
       lappend registers $inst
     }
   }
-  return [lsort -unique $registers]
+  return [sort_by_name $registers]
+}
+
+# Database objects in the order of their names, each once. An object's handle
+# is a string of its memory address, so a list sorted on handles would follow
+# where the process's memory lands, and so would every name, row and
+# legalization that takes the list's order.
+proc sort_by_name {objects} {
+  set keyed [lmap object $objects {list [$object getName] $object}]
+  return [lmap entry [lsort -dictionary -unique -index 0 $keyed] {lindex $entry 1}]
 }
 
 # Clock arrivals by group: the trunk's end at the pin gates, each pin region,

@@ -118,7 +118,7 @@ foreach inst [$block getInsts] {
   if {[llength $drivers] == 0} {
     fail "no register drives $label"
   }
-  lappend srams $label $inst [lsort -unique $drivers]
+  lappend srams $label $inst [sort_by_name $drivers]
 }
 if {[llength $srams] != 3 * 8} {
   fail "[expr {[llength $srams] / 3}] SRAMs, expected 8"

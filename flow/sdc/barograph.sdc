@@ -57,8 +57,12 @@ if {$sdc_mode in {func bist}} {
   set_case_analysis [expr {$sdc_mode eq "bist" ? 1 : 0}] [get_pins {*a_bist_en*/Q}]
 }
 
-# Board
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# Board. The hand-off's timing model is written without the drivers, since
+# a model counts a port's driving cell into every arc that starts at the port;
+# the integrator's own constraints give the drivers there.
+if {!([info exists sdc_without_drivers] && $sdc_without_drivers)} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 5.0 [all_outputs]
 set_max_fanout 8 [current_design]
 
