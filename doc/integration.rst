@@ -264,8 +264,10 @@ Spare cells
 
 The core carries groups of spare cells for a metal-only fix. Each group holds two inverters (``sg13g2_inv_1``), a two-input NAND and NOR, an AND-OR-invert (``sg13g2_a21oi_1``), an XOR, a two-input multiplexer, a buffer and a scan flop with reset (``sg13g2_sdfrbpq_1``), and its instances are named ``spare_<group>_<function>``. Every input is tied low through the group's own ``sg13g2_tielo`` cells (``spare_<group>_tie_0`` to ``_2``, on the nets ``spare_<group>_low_0`` to ``_2``), and every output is unconnected. The groups stand on a grid of about 260 um, and no standard cell lies more than 200 um from the centre of a group.
 
-A fix takes the group nearest to the logic that it changes. Each input that the fix needs is cut from its tie net and wired to the functional net, and the outputs are free to be routed. Inputs that the fix leaves alone stay on their tie, so an unused cell draws no switching power. The spare flop is held in reset and has no clock, so a fix that uses it connects ``CLK`` to a nearby leaf of the clock tree and ``RESET_B`` to the core reset, and leaves ``SCE`` and ``SCD`` tied low. The tree splits each net's registers into clusters of nearly equal size, so most leaves drive fewer than the kit's limit of eight clock pins and can take one more (in S3, 895 of 1,161 leaves). A flop added this way is not in any scan chain, which is the price of a metal-only fix. The cells are placed, fixed and dont-touch, so the base layers do not change.
+A fix takes the group nearest to the logic that it changes. Each input that the fix needs is cut from its tie net and wired to the functional net, and the outputs are free to be routed. Every input of a cell in use comes off its tie, so that no used cell has a tied input. Inputs of cells that the fix leaves alone stay on their tie, so an unused cell draws no switching power. The spare flop is held in reset and has no clock, so a fix that uses it connects ``CLK`` to a nearby leaf of the clock tree that drives fewer than the kit's limit of eight clock pins, ``RESET_B`` to the core reset, ``SCE`` to the scan enable and ``SCD`` to the output of the flop before it in a scan chain, whose next flop then takes its output, so the chain grows by one. The tree splits each net's registers into clusters of nearly equal size, so most leaves can take one more pin (in S3, 895 of 1,161 leaves). The cells are placed, fixed and dont-touch, so the base layers do not change.
 
-``make check-spare-cells`` runs scripts/spare_cells.tcl on the final database. It fails when a standard cell lies farther than 200 um from every group, when a group lacks one of its functions, when a spare input is not driven by a tie cell or a spare output is connected, when a spare cell is off its supply, sits on a clock net or is in the scan chain report, or when spare cells take 1.5% of the standard-cell area or more. ``make spare-list`` writes the table below, and ``make spare-image`` a picture of the layout with the groups highlighted. The table below comes from S3's final database.
+Release 1.3 uses 17 spare cells in three groups for the BIST fail enable of ``ERROR_ENABLE`` (bit 17). The change stage (``flow/change.tcl``) starts from release 1.2.1's final database, checks its checksum, wires the spares and routes only the nets that it touched, on Metal1 to Metal5. Routes that break an antenna rule get jumpers, never a diode, since a diode would be a new cell. Firmware that wants a memory fault on ``ERROR`` writes ``ERROR_ENABLE`` with bit 17 set, for example 0x0003FFFF to keep every flag enabled.
+
+``make check-spare-cells`` runs scripts/spare_cells.tcl on the final database. A spare whose inputs all come from functional nets is in use, and must have one driver on every input and a load on its output. Every other spare must have each input driven by a tie cell and its output open, stay off clock nets and out of the scan chain report, and be dont-touch. The check also fails when a spare has some inputs on its tie and others on functional nets, when a standard cell lies farther than 200 um from every group, when a group lacks one of its functions, when a spare cell is off its supply, or when spare cells take 1.5% of the standard-cell area or more. ``make spare-list`` writes the table below, with the cells in use in its last column, and ``make spare-image`` a picture of the layout with the groups highlighted and the cells in use in a second colour. The table below comes from the final database of the release named in the release note.
 
 .. include:: spare_cells.rst

@@ -44,7 +44,7 @@ Ports
    * - ``ERROR``
      - out
      - registered on ``CLK``
-     - OR of the enabled sticky flags
+     - OR of the enabled sticky flags, and of the BIST fail bits where ``ERROR_ENABLE`` bit 17 is 1
    * - ``SCAN_EN``
      - in
      - static outside scan shift
@@ -211,7 +211,7 @@ Addresses are 16-bit word addresses and every register is 32 bits wide. Unused b
      - ``ERROR_ENABLE``
      - R/W
      - 0x0001FFFF
-     - same layout as ``FLAGS``; ``ERROR`` is the OR of the flags whose enable bit is 1
+     - bits 16:0 in the layout of ``FLAGS``, bit 17 BIST fail; ``ERROR`` is the OR of the flags whose enable bit is 1, and while bit 17 is 1 also of the BIST fail bits of ``STATUS`` (17:10)
    * - 0x0100 + 0x40 *p*
      - ``PIN_CONFIG``
      - R/W, IDLE only
@@ -309,7 +309,7 @@ Each pin has four sticky flags and the chip has one.
    * - chip command
      - a refused BIST start
 
-A flag stays set until a write of 1 to its bit in ``FLAGS``. Where a flag is set in the same cycle as its clear, the flag stays set. ``ERROR`` follows a change of the flags or of ``ERROR_ENABLE`` within two cycles.
+A flag stays set until a write of 1 to its bit in ``FLAGS``. Where a flag is set in the same cycle as its clear, the flag stays set. ``ERROR`` follows a change of the flags or of ``ERROR_ENABLE`` within two cycles. ``ERROR_ENABLE`` bit 17 (BIST fail) resets to 0, so that firmware that never writes it sees ``ERROR`` as before. While it is 1, ``ERROR`` is also 1 whenever any BIST fail bit of ``STATUS`` (17:10) is set, and follows a change of the fail bits or of bit 17 within two cycles; a new BIST start clears the fail bits, and ``ERROR`` falls with them unless an enabled flag holds it. Bits 31:18 of ``ERROR_ENABLE`` read 0. Firmware that wants a memory fault on ``ERROR`` writes ``ERROR_ENABLE`` with bit 17 set and the flag enables it keeps (0x0003FFFF for all).
 
 Requests that meet
 ------------------

@@ -42,7 +42,9 @@ module chip_regs (
 );
 
   localparam logic [31:0] ID_VALUE = 32'h42415247;
-  localparam logic [16:0] ERROR_ENABLE_RESET = 17'h1FFFF;
+  // Bits 16:0 enable the flags, bit 17 the BIST fail bits of STATUS, which
+  // resets to 0 so that firmware that never writes it sees no change.
+  localparam logic [17:0] ERROR_ENABLE_RESET = 18'h1FFFF;
 
   // Access word, taken on the gated clock from the SPI held word. bus_valid
   // follows the request synchronizer, so the held word is stable here.
@@ -118,13 +120,13 @@ module chip_regs (
 
   // ERROR_ENABLE is written in the cycle after bus_valid, when the chip_regs
   // gate is already closed, so it stays on the ungated clock.
-  logic [16:0] error_enable;
+  logic [17:0] error_enable;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       error_enable <= ERROR_ENABLE_RESET;
     end else if (reg_write & sel_error_enable) begin
-      error_enable <= access_wdata[16:0];
+      error_enable <= access_wdata[17:0];
     end
   end
 
@@ -154,7 +156,7 @@ module chip_regs (
       flag_clear <= {16{reg_write & sel_flags}} & access_wdata[15:0];
       bist_start <= bist_request & bist_allowed;
       chip_command <= chip_command_set | (chip_command & ~chip_command_clear);
-      error <= |({chip_command, pin_flags} & error_enable);
+      error <= |({|bist_fail, chip_command, pin_flags} & error_enable);
     end
   end
 
@@ -179,7 +181,7 @@ module chip_regs (
       local_rdata[16] = chip_command;
     end
     if (sel_error_enable) begin
-      local_rdata[16:0] = error_enable;
+      local_rdata[17:0] = error_enable;
     end
   end
 

@@ -84,7 +84,55 @@ if {[dict size $groups] == 0} {
   finish
 }
 
-# Contents, placement, ties and outputs
+# A spare is in use once a change has wired it: every input then comes from
+# a functional net and its output drives one. A spare with some inputs on a
+# tie and others on functional nets is half wired and fails.
+proc input_on_tie {term} {
+  set net [$term getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal] && [[[$other getInst] getMaster] getName] in $::tie_masters} {
+      return 1
+    }
+  }
+  return 0
+}
+set used {}
+dict for {group cells} $groups {
+  dict for {function inst} $cells {
+    set inputs [lmap term [$inst getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
+    set tied [llength [lmap term $inputs {expr {[input_on_tie $term] ? $term : [continue]}}]]
+    if {[llength $inputs] > 0 && $tied == 0} {
+      lappend used $inst
+    } elseif {$tied > 0 && $tied < [llength $inputs]} {
+      fail "[$inst getName] has [expr {[llength $inputs] - $tied}] of [llength $inputs] inputs off its ties"
+    }
+  }
+}
+
+# Used spares: every input on one functional driver, the output loaded
+foreach inst $used {
+  foreach term [$inst getITerms] {
+    if {[$term getSigType] in {POWER GROUND}} continue
+    set pin "[$inst getName]/[[$term getMTerm] getName]"
+    set net [$term getNet]
+    if {$net eq "NULL"} {
+      fail "$pin of a used spare is not connected"
+      continue
+    }
+    set count [llength [lmap other [$net getITerms] {expr {[$other isOutputSignal] ? $other : [continue]}}]]
+    incr count [llength [$net getBTerms]]
+    if {[$term isOutputSignal] && [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      fail "$pin of a used spare drives nothing"
+    } elseif {[$term isInputSignal] && $count != 1} {
+      fail "$pin of a used spare has $count drivers on [$net getName]"
+    }
+  }
+}
+
+# Contents, placement, ties and outputs of the spares not in use
 set clock_nets 0
 dict for {group cells} $groups {
   dict for {function master} $required {
@@ -99,6 +147,7 @@ dict for {group cells} $groups {
     if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
       fail "$name is [$inst getPlacementStatus], not fixed in place"
     }
+    if {$inst in $used} continue
     if {![$inst isDoNotTouch]} {
       fail "$name is not marked dont-touch"
     }
@@ -178,7 +227,9 @@ dict for {group cells} $groups {
   lappend centres [list $group $x $y]
   set first [lindex [dict values $cells] 0]
   set region [expr {[$first getGroup] eq "NULL" ? "shared" : [[$first getGroup] getName]}]
-  lappend rows [list $group $region [format %.1f [um $x]] [format %.1f [um $y]] [dict size $cells]]
+  set in_use [lmap function [lsort [dict keys $cells]] {expr {[dict get $cells $function] in $used ? $function : [continue]}}]
+  lappend rows [list $group $region [format %.1f [um $x]] [format %.1f [um $y]] [dict size $cells] \
+    [expr {[llength $in_use] ? [join $in_use ", "] : "-"}]]
 }
 
 # Reach: every other standard cell's centre against the nearest group centre
@@ -222,6 +273,10 @@ if {$share >= $area_limit_pct} {
 
 puts "FIGURE spare_groups [dict size $groups]"
 puts "FIGURE spare_cells $spare_count"
+puts "FIGURE spare_cells_used [llength $used]"
+foreach inst $used {
+  puts "SPARE_CELLS used [$inst getName] ([[$inst getMaster] getName])"
+}
 puts [format "FIGURE spare_area_um2 %.1f" [expr {$spare_area / double($dbu) / $dbu}]]
 puts [format "FIGURE spare_area_pct %.3f" $share]
 puts [format "FIGURE spare_worst_distance_um %.1f" [um $worst]]
@@ -229,7 +284,7 @@ puts "SPARE_CELLS farthest standard cell from a group centre: $worst_cell"
 
 # Group table
 if {[info exists ::env(SPARE_TABLE)] && $::env(SPARE_TABLE) ne ""} {
-  set header {Group Region "x (um)" "y (um)" Cells}
+  set header {Group Region "x (um)" "y (um)" Cells Used}
   set widths {}
   foreach column [lsearch -all $header *] {
     set width [string length [lindex $header $column]]
@@ -247,8 +302,10 @@ if {[info exists ::env(SPARE_TABLE)] && $::env(SPARE_TABLE) ne ""} {
   puts $table ""
   puts $table [format "The layout holds %d spare groups of %d cells, %.0f um2 in all or %.2f%% of the standard-cell area.\
     No standard cell lies farther than %.1f um from the centre of a group. Positions are group centres in um from the\
-    die's southwest corner, and the region is the pin region that a group belongs to." \
-    [dict size $groups] [expr {$spare_count / [dict size $groups]}] [expr {$spare_area / double($dbu) / $dbu}] $share [um $worst]]
+    die's southwest corner, and the region is the pin region that a group belongs to. %d of the cells are in use,\
+    wired by a metal-only change, and the last column names them." \
+    [dict size $groups] [expr {$spare_count / [dict size $groups]}] [expr {$spare_area / double($dbu) / $dbu}] $share [um $worst] \
+    [llength $used]]
   puts $table ""
   puts $table $rule
   puts $table [table_row $header $widths]
@@ -269,6 +326,9 @@ if {[info exists ::env(SPARE_IMAGE)] && $::env(SPARE_IMAGE) ne ""} {
     set die [$block getDieArea]
     file delete -force $::env(SPARE_IMAGE)
     select -type Inst -name spare_* -highlight 0
+    foreach inst $used {
+      select -type Inst -name [$inst getName] -highlight 1
+    }
     save_image -area [list 0 0 [um [$die xMax]] [um [$die yMax]]] -width 800 \
       -display_option {Nets/Power false} -display_option {Nets/Ground false} \
       -display_option {Layers/TopMetal1 false} -display_option {Layers/TopMetal2 false} \

@@ -7,6 +7,16 @@ package barograph_runs_pkg;
   import pin_model_pkg::*;
   import barograph_tb_pkg::*;
 
+  // Memory BIST timing
+  localparam int BIST_CYCLES = 40973;
+  localparam int PAIR_CYCLES = 10243;
+  localparam int FIRST_READ = 1024;
+
+  // The first faulty read shows on ERROR this long after its cycle in the March at
+  // most. It covers the start's crossing into CLK (up to 16 cycles), the read and
+  // compare of the word, and the two cycles that ERROR may take.
+  localparam int RISE_CYCLES = 24;
+
   class runs extends card;
 
     // workload: every pin at one event per cycle, pin 3 from a single sub-channel
@@ -128,7 +138,10 @@ package barograph_runs_pkg;
       spi_write(ERROR_ENABLE_ADDR, '1);
       foreach (fields[i])
         expect_read(fields[i], widths[i], "implemented bits");
-      expect_read(ERROR_ENABLE_ADDR, ERROR_ENABLE_RESET, "ERROR_ENABLE bits");
+
+      // All ones no longer read back as the reset value, because bit 17 (BIST fail)
+      // is writable and resets to 0
+      expect_read(ERROR_ENABLE_ADDR, ERROR_ENABLE_BITS, "ERROR_ENABLE bits");
       foreach (fields[i])
         spi_write(fields[i], values[i]);
       foreach (fields[i]) begin
@@ -151,12 +164,14 @@ package barograph_runs_pkg;
       // Other opcodes are ignored, and further edges in a frame do nothing
       spi_frame(8'h0A, ERROR_ENABLE_ADDR, 32'h0000_0001, status);
       spi_frame(8'h83, ERROR_ENABLE_ADDR, 32'h0000_0001, status);
-      expect_read(ERROR_ENABLE_ADDR, ERROR_ENABLE_RESET, "other opcodes");
+      expect_read(ERROR_ENABLE_ADDR, ERROR_ENABLE_BITS, "other opcodes");
       spi_frame(8'h02, ERROR_ENABLE_ADDR, 32'h0000_00A5, status, 128, -1.0, {8'h02, ERROR_ENABLE_ADDR, 32'h0000_005A, 8'h00});
       expect_read(ERROR_ENABLE_ADDR, 32'h0000_00A5, "write frame of 128 edges");
       spi_frame(8'h03, ID_ADDR, 32'd0, status, 96, -1.0, {8'h02, ERROR_ENABLE_ADDR, 32'h0000_005A, 8'h00});
       if (status !== ID_VALUE)
         fail($sformatf("read frame of 96 edges returned 0x%08h", status));
+      spi_write(ERROR_ENABLE_ADDR, 32'hFFFE_0000);
+      expect_read(ERROR_ENABLE_ADDR, 32'(1) << BIST_FAIL, "BIST fail enable alone");
       set_error_enable(ERROR_ENABLE_RESET);
       expect_read(ERROR_ENABLE_ADDR, ERROR_ENABLE_RESET, "ERROR_ENABLE restored");
 
@@ -198,7 +213,7 @@ package barograph_runs_pkg;
         set_register(pin_config_addr(p), 32'd0);
 
       // A write clocked on CLK in capture mode, read back in functional mode
-      capture_value = $urandom_range(1, 32'h1FFFF);
+      capture_value = $urandom_range(1, 32'h1FFFF) | (32'(1) << BIST_FAIL);
       capture_write(ERROR_ENABLE_ADDR, capture_value);
       expect_read(ERROR_ENABLE_ADDR, capture_value, "write in capture mode");
       set_error_enable(ERROR_ENABLE_RESET);
@@ -238,6 +253,8 @@ package barograph_runs_pkg;
       expect_error(1'b1, "pin 2 command enabled");
       set_error_enable(32'(1) << CHIP_COMMAND);
       expect_error(1'b1, "chip command enabled");
+      set_error_enable(32'(1) << BIST_FAIL);
+      expect_error(1'b0, "BIST fail enabled with no fail bit");
       set_error_enable(ERROR_ENABLE_RESET & ~((32'(1) << 11) | (32'(1) << CHIP_COMMAND)));
       expect_error(1'b0, "other flags enabled");
       set_error_enable(ERROR_ENABLE_RESET);
@@ -574,7 +591,7 @@ package barograph_runs_pkg;
           random_stream(p, s, 8);
         set_enable(p, 4'($urandom_range(1, 15)));
       end
-      set_error_enable($urandom_range(0, 32'h1FFFF));
+      set_error_enable($urandom_range(0, 32'h1FFFF) | (32'(1) << BIST_FAIL));
       put_word(1, 0, 300, 32'hA5A5_012C);
       save_registers();
       arm(4'b1111);
@@ -672,15 +689,17 @@ package barograph_runs_pkg;
       stop_pins(4'b1000);
     endtask
 
-    // bist: refused starts and accesses, a clean pass, SRAMs cleared
+    // bist: refused starts and accesses, a clean pass, SRAMs cleared, and the fail
+    // bits on ERROR
     static task bist();
-      localparam int BIST_CYCLES = 40973;
-      localparam int PAIR_CYCLES = 10243;
       bit [31:0] status;
       longint begin_cycle;
       int words [3];
       bit [7:0] expect_fail;
       bit report;
+      bit [16:0] refused;
+      int first_pin;
+      longint earliest;
 
       // A fault-injection run gives the fail bits that it expects (hex, in STATUS
       // order), and the words of those SRAMs are not read back, since a faulty
@@ -701,6 +720,11 @@ package barograph_runs_pkg;
       stop_pins(4'b0100);
       clear_flags('1);
 
+      // Only the fail bits drive ERROR in the first test, so the refused requests
+      // below leave it low
+      set_error_enable(32'(1) << BIST_FAIL);
+      error_rises = 0;
+
       // Start, then ARM, accesses and another start are refused while it runs
       spi_write(COMMAND_ADDR, 32'h0000_0100);
       begin_cycle = edge_cycle[56];
@@ -718,7 +742,9 @@ package barograph_runs_pkg;
       read_status(status);
       if (status[7:0] !== 8'd0 || status[8] !== 1'b1)
         fail($sformatf("STATUS 0x%08h during BIST, expected busy with every pin IDLE", status));
-      expect_flags((17'(1) << 3) | (17'(1) << 7) | (17'(1) << 15) | (17'(1) << CHIP_COMMAND), "refused during BIST");
+      refused = (17'(1) << 3) | (17'(1) << 7) | (17'(1) << 15) | (17'(1) << CHIP_COMMAND);
+      bist_fail = fail_by(expect_fail, begin_cycle, cycle);
+      expect_flags(refused, "refused during BIST");
 
       // Clean pass, busy for 40,973 cycles from the cycle that takes the start. The
       // STATUS read is taken about five cycles after edge 24 of its frame.
@@ -738,6 +764,34 @@ package barograph_runs_pkg;
       if (status !== (32'h0000_0200 | (32'(expect_fail) << 10)))
         fail($sformatf("STATUS 0x%08h %0d cycles after the BIST start, expected done with fail bits 0x%02h",
                        status, edge_cycle[24] - begin_cycle, expect_fail));
+      bist_fail = expect_fail;
+
+      // A fault seen on every read fails its pair at the pair's first read, which
+      // follows the 1,024 writes of the first March element. ERROR rises once, soon
+      // after that read, and never without a fault.
+      first_pin = -1;
+      for (int p = 3; p >= 0; p--)
+        if (expect_fail[2 * p +: 2] != 2'b00)
+          first_pin = p;
+      if (first_pin < 0 && error_rises != 0)
+        fail($sformatf("ERROR rose in cycle %0d of a BIST without a fail bit", error_rise_cycle - begin_cycle));
+      if (first_pin >= 0) begin
+        earliest = begin_cycle + first_pin * PAIR_CYCLES + FIRST_READ;
+        if (error_rises == 0)
+          fail($sformatf("ERROR stayed low with fail bits 0x%02h and bit 17 set", expect_fail));
+        if (error_rises != 1 || error_rise_cycle < earliest || error_rise_cycle > earliest + RISE_CYCLES)
+          fail($sformatf("ERROR rose %0d times, last in cycle %0d of the BIST, expected once in cycles %0d to %0d",
+                         error_rises, error_rise_cycle - begin_cycle, earliest - begin_cycle,
+                         earliest - begin_cycle + RISE_CYCLES));
+      end
+
+      // ERROR follows bit 17 while the fail bits stay
+      expect_error(model_error(refused), "BIST fail enabled after the test");
+      set_error_enable(32'd0);
+      expect_error(1'b0, "BIST fail enable cleared");
+      expect_read(STATUS_ADDR, 32'h0000_0200 | (32'(expect_fail) << 10), "fail bits with their enable cleared");
+      set_error_enable(32'(1) << BIST_FAIL);
+      expect_error(model_error(refused), "BIST fail enable set again");
 
       // ARM with BIST start in one write: the ARM acts and the start is refused
       clear_flags('1);
@@ -770,15 +824,18 @@ package barograph_runs_pkg;
           for (int w = 0; w < 1024; w++)
             models[p].set_word(m, w, 32'd0);
 
-      // A new start clears done. RST_N ends it 3,500 cycles into pin 1's pair, where that
-      // pair holds mostly ones, so pin 0's finished pair must still read 0 and the pairs of
-      // pins 2 and 3 must keep what was written.
+      // A new start clears done and the fail bits, and ERROR falls with them. RST_N ends
+      // it 3,500 cycles into pin 1's pair, where that pair holds mostly ones, so pin 0's
+      // finished pair must still read 0 and the pairs of pins 2 and 3 must keep what was
+      // written.
       for (int p = 2; p < 4; p++)
         for (int m = 0; m < 2; m++)
           put_word(p, m, 16'h200 + 16'(m * 16'h100 + p), $urandom());
       clear_flags('1);
       spi_write(COMMAND_ADDR, 32'h0000_0100);
       begin_cycle = edge_cycle[56];
+      bist_fail = 8'd0;
+      expect_error(1'b0, "new BIST start");
       read_status(status);
       if (status !== 32'h0000_0100)
         fail($sformatf("STATUS 0x%08h after a second start, expected busy and not done", status));
@@ -796,7 +853,33 @@ package barograph_runs_pkg;
           if (!expect_fail[2 * p + m])
             expect_read(sram_addr(p, m, 16'h200 + m * 16'h100 + p), models[p].sram[m][16'h200 + m * 16'h100 + p],
                         $sformatf("pin %0d SRAM %0d after RST_N in pin 1's pair", p, m));
+
+      // With bit 17 and every flag enable clear, a fault leaves ERROR low and shows in
+      // STATUS alone, read here just after the first read of pin 2's pair
+      set_error_enable(32'd0);
+      error_rises = 0;
+      spi_write(COMMAND_ADDR, 32'h0000_0100);
+      begin_cycle = edge_cycle[56];
+      wait_until_cycle(begin_cycle + 2 * PAIR_CYCLES + FIRST_READ + RISE_CYCLES);
+      bist_fail = fail_by(expect_fail, begin_cycle, cycle);
+      read_status(status);
+      if (status !== (32'h0000_0100 | (32'(bist_fail) << 10)))
+        fail($sformatf("STATUS 0x%08h in pin 2's pair, expected busy with fail bits 0x%02h", status, bist_fail));
+      expect_error(1'b0, "BIST fail enable clear");
+      if (error_rises != 0)
+        fail($sformatf("ERROR rose in cycle %0d of the BIST with no enable bit set", error_rise_cycle - begin_cycle));
     endtask
+
+    // Fail bits that a fault seen on every read has set by `now`, in a BIST that
+    // took its start at `begin_cycle`
+    static function bit [7:0] fail_by(bit [7:0] faulty, longint begin_cycle, longint now);
+      bit [7:0] reached;
+      reached = 8'd0;
+      for (int p = 0; p < 4; p++)
+        if (now >= begin_cycle + p * PAIR_CYCLES + FIRST_READ + RISE_CYCLES)
+          reached[2 * p +: 2] = faulty[2 * p +: 2];
+      return reached;
+    endfunction
 
     // start: first events at coarse 0 and 1, a second run, START beside a running pin
     static task start();

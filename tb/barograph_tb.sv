@@ -53,8 +53,13 @@ module barograph_tb;
     .FCLK_N(FCLK_N)
   );
 
-  always @(ERROR)
+  always @(ERROR) begin
+    if (ERROR === 1'b1 && error_pin !== 1'b1) begin
+      error_rises++;
+      error_rise_cycle = cycle;
+    end
     error_pin = ERROR;
+  end
 
   // CLK, with edges counted from the first one after RST_N release (cycle 0)
   task automatic clock_generator();
@@ -342,9 +347,9 @@ module barograph_tb;
     // About one and a half times each run's own length
     case (test_name)
       "resets": watchdog_us = 1700;
+      "bist": watchdog_us = 1400;
       "spi": watchdog_us = 1300;
       "wrap": watchdog_us = 1300;
-      "bist": watchdog_us = 1100;
       "drops": watchdog_us = 1000;
       "idle": watchdog_us = 700;
       "loops": watchdog_us = 700;

@@ -14,6 +14,7 @@ package barograph_tb_pkg;
   localparam bit [15:0] ERROR_ENABLE_ADDR = 16'h0004;
   localparam bit [31:0] ID_VALUE = 32'h42415247;
   localparam bit [31:0] ERROR_ENABLE_RESET = 32'h0001FFFF;
+  localparam bit [31:0] ERROR_ENABLE_BITS = 32'h0003FFFF;
 
   localparam bit [1:0] IDLE = 2'b00;
   localparam bit [1:0] ARMING = 2'b01;
@@ -26,6 +27,9 @@ package barograph_tb_pkg;
   localparam int IMAGE = 2;
   localparam int REFUSED = 3;
   localparam int CHIP_COMMAND = 16;
+
+  // ERROR_ENABLE bit of the BIST fail bits
+  localparam int BIST_FAIL = 17;
 
   localparam longint START_LATENCY = 6;
   localparam longint LATENCY_LIMIT = 8;
@@ -40,6 +44,8 @@ package barograph_tb_pkg;
   real release_ns = 0.0;
   bit error_pin = 1'b0;
   bit error_must_hold = 1'b0;
+  int error_rises = 0;
+  longint error_rise_cycle = -1;
   bit judging = 1'b0;
   bit trace = 1'b0;
 
@@ -209,6 +215,7 @@ package barograph_tb_pkg;
   // What the bench knows the chip holds
   bit [31:0] known [bit [15:0]];
   bit [31:0] error_enable = ERROR_ENABLE_RESET;
+  bit [7:0] bist_fail = 8'd0;
 
   function automatic void note_reset();
     for (int p = 0; p < 4; p++) begin
@@ -218,6 +225,7 @@ package barograph_tb_pkg;
     end
     known.delete();
     error_enable = ERROR_ENABLE_RESET;
+    bist_fail = 8'd0;
   endfunction
 
   function automatic void note_release();
@@ -309,7 +317,7 @@ package barograph_tb_pkg;
 
     static task set_error_enable(bit [31:0] value);
       spi_write(ERROR_ENABLE_ADDR, value);
-      error_enable = value & ERROR_ENABLE_RESET;
+      error_enable = value & ERROR_ENABLE_BITS;
     endtask
 
     static task set_enable(int p, bit [3:0] mask);
@@ -581,6 +589,10 @@ package barograph_tb_pkg;
       return flags;
     endfunction
 
+    static function bit model_error(bit [16:0] flags);
+      return |(32'(flags) & error_enable) || (error_enable[BIST_FAIL] && bist_fail != 8'd0);
+    endfunction
+
     static task expect_error(bit want, string what);
       if (error_pin !== want)
         fail($sformatf("%s: ERROR %b, expected %b", what, error_pin, want));
@@ -591,7 +603,7 @@ package barograph_tb_pkg;
       spi_read(FLAGS_ADDR, flags);
       if (flags !== 32'(want))
         fail($sformatf("%s: FLAGS 0x%05h, expected 0x%05h", what, flags, want));
-      expect_error(|(32'(want) & error_enable), what);
+      expect_error(model_error(want), what);
     endtask
 
     static task clear_flags(bit [31:0] mask);
