@@ -203,8 +203,13 @@ for {set round 1} {$round <= $rounds && [dict size $misses] > 0} {incr round} {
     while {[$block findInst hold_delay_$index] ne "NULL" || [$block findNet hold_delay_${index}_net] ne "NULL"} {
       incr index
     }
+    # At the pin itself, not at the cell's origin: a macro's data pins lie up to
+    # 450 um from its corner, and a delay cell there drove that wire at 1.06 ns
+    # of slew at slow (run S5)
     set cell [odb::dbInst_create $block $master hold_delay_$index]
-    lassign [$inst getLocation] x y
+    set box [$term getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
     $cell setLocation $x $y
     $cell setPlacementStatus PLACED
     if {[$inst getGroup] ne "NULL"} {
@@ -224,6 +229,8 @@ for {set round 1} {$round <= $rounds && [dict size $misses] > 0} {incr round} {
   puts "CLOSING round $round: $inserted delay cells, [dict size $misses] data pins still under $target ns"
   if {$inserted == 0} break
 }
+
+puts "CLOSING [dict size [electrical_drivers]] drivers over the slew or capacitance limit at slow after the delay cells"
 
 # Only the new cells move: every other cell is locked while they are legalized
 set locked {}
