@@ -78,17 +78,21 @@ dict for {name entry} [hold_misses] {
   puts [format "CLOSING miss %s %.3f ns" $name [lindex $entry 0]]
 }
 
-# Driver pins of nets over the slew or capacitance limit at slow, from the
-# violators that the checks list. The pads' pad pins stand under the limits
-# that sign-off gives them and are left out.
+# Driver pins of nets within a margin of the slew or capacitance limit at
+# slow, from the pins that the checks list. Sign-off's own extraction read an
+# SRAM address pin 1.6% over its slew limit where this one read it under
+# (trial T27), so the margin is 10%. The pads' pad pins stand under the
+# limits that sign-off gives them and are left out.
+set electrical_margin 0.1
 proc electrical_drivers {} {
   sta::redirect_string_begin
-  report_check_types -max_slew -max_capacitance -violators -corner slow
+  report_check_types -max_slew -max_capacitance -max_count 1000 -digits 4 -corner slow
   set text [sta::redirect_string_end]
   set drivers {}
   foreach line [split $text "\n"] {
-    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} continue
+    if {![regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+[-0-9.]+ \((VIOLATED|MET)\)} $line -> name limit value]} continue
     if {[string match u_pad_*/pad $name]} continue
+    if {$value <= $limit * (1.0 - $::electrical_margin)} continue
     set pin [get_pins -quiet $name]
     if {$pin eq ""} {
       error "closing: violating pin $name not found"
@@ -121,7 +125,7 @@ set touched {}
 
 # Electrical: a buffer beside each driver takes over the driver's net
 set drivers [electrical_drivers]
-puts "CLOSING [dict size $drivers] drivers over the slew or capacitance limit at slow"
+puts "CLOSING [dict size $drivers] drivers within [expr {round(100 * $electrical_margin)}]% of the slew or capacitance limit at slow"
 set index 0
 dict for {name pin} $drivers {
   set term [sta::sta_to_db_pin $pin]
@@ -148,7 +152,7 @@ dict for {name pin} $drivers {
   lappend touched $net $new_net
 }
 load_unannotated_nets
-puts "CLOSING [dict size [electrical_drivers]] drivers still over the limits on estimated wires"
+puts "CLOSING [dict size [electrical_drivers]] drivers still within the margin on estimated wires"
 
 # Setup. Paths under setup_target at slow get their cells sized up on this
 # extraction, which sign-off shares, since the ECO judged them on the routed
@@ -230,7 +234,7 @@ for {set round 1} {$round <= $rounds && [dict size $misses] > 0} {incr round} {
   if {$inserted == 0} break
 }
 
-puts "CLOSING [dict size [electrical_drivers]] drivers over the slew or capacitance limit at slow after the delay cells"
+puts "CLOSING [dict size [electrical_drivers]] drivers within the margin of the slew or capacitance limit after the delay cells"
 
 # Only the new cells move: every other cell is locked while they are legalized
 set locked {}
