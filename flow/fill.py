@@ -135,10 +135,10 @@ cuts_y = sorted({edge for window in windows for edge in (window.bottom, window.t
 pieces = [pya.Box(x0, y0, x1, y1) for x0, x1 in zip(cuts_x, cuts_x[1:]) for y0, y1 in zip(cuts_y, cuts_y[1:])]
 
 
-def metal1_densities():
+def densities_of(number):
     areas = {}
     for piece in pieces:
-        areas[piece] = ((region(8, 0, piece) + region(8, 22, piece)) & pya.Region(piece)).area()
+        areas[piece] = ((region(number, 0, piece) + region(number, 22, piece)) & pya.Region(piece)).area()
     densities = {}
     for window in windows:
         inside = [area for piece, area in areas.items() if window.contains(piece.p1) and window.contains(piece.p2)]
@@ -146,57 +146,63 @@ def metal1_densities():
     return densities
 
 
-def report_worst(densities, when):
+def report_worst(name, densities, when):
     worst = min(densities, key=densities.get)
-    print(f"density Metal1 worst 800 um window {100.0 * densities[worst]:.1f}% at "
+    print(f"density {name} worst 800 um window {100.0 * densities[worst]:.1f}% at "
           f"({worst.left * dbu:.0f}, {worst.bottom * dbu:.0f}) um {when}", flush=True)
 
 
-# Own Metal1 fill. The kit steps its small squares on a fixed 2.5 um grid that
-# misses most empty rows of the core, which left the middle of the die near the
-# kit's 25% minimum. We step the same 1 um squares by the row height instead, so
-# that a line of them lands between the rails of every empty row, and fill each
-# window under 30% to leave a margin for later changes.
-densities = metal1_densities()
-report_worst(densities, "before our Metal1 fill")
-short = pya.Region([window for window, density in densities.items() if density < 0.30])
-
-# Our Metal1 fill stays in the core, out of the SRAMs and out of the monitor keep-out
+# Own Metal1 and Metal2 fill. The kit steps its small squares on a fixed
+# 2.5 um grid that misses most empty rows of the core, which left the middle
+# of the die near the kit's 25% minimum on Metal1, and one window of run S5 at
+# the edge of the SRAMs under it on Metal2 (M2Fil.h). We step 1 um squares by
+# the row height on Metal1, so that a line of them lands between the rails of
+# every empty row, and on a 2 um grid on Metal2, and fill each window under
+# 30% to leave a margin for later changes. The squares stay in the core, out
+# of the SRAMs and out of the monitor keep-out, and keep the fill rules' space
+# to drawn metal and fill (0.42 um), to TRANS (1 um) and off the no-fill layers.
 macros = pya.Region([inst.bbox() for inst in top.each_inst() if inst.cell.name.startswith("RM_IHPSG13")])
-fill_area = (short & pya.Region(core)) - macros - pya.Region(keepout)
+for name, number, step_x, step_y in (("Metal1", 8, 2.5, settings["row_height"]), ("Metal2", 10, 2.0, 2.0)):
+    densities = densities_of(number)
+    report_worst(name, densities, f"before our {name} fill")
+    short = pya.Region([window for window, density in densities.items() if density < 0.30])
+    fill_area = (short & pya.Region(core)) - macros - pya.Region(keepout)
 
-square = layout.create_cell("METAL1_FILL")
-square.shapes(layout.layer(8, 22)).insert(pya.Box(0, 0, um(1.0), um(1.0)))
-square_box = pya.Box(0, 0, um(1.0), um(1.0))
-placed = 0
-area_box = fill_area.bbox()
-for x in range(area_box.left, area_box.right, tile):
-    for y in range(area_box.bottom, area_box.top, tile):
-        area = pya.Box(x, y, x + tile, y + tile)
-        free = fill_area & pya.Region(area)
-        if free.is_empty():
-            continue
+    square = layout.create_cell(f"{name.upper()}_FILL")
+    square.shapes(layout.layer(number, 22)).insert(pya.Box(0, 0, um(1.0), um(1.0)))
+    square_box = pya.Box(0, 0, um(1.0), um(1.0))
+    placed = 0
+    area_box = fill_area.bbox()
+    for x in range(area_box.left, area_box.right, tile):
+        for y in range(area_box.bottom, area_box.top, tile):
+            area = pya.Box(x, y, x + tile, y + tile)
+            free = fill_area & pya.Region(area)
+            if free.is_empty():
+                continue
 
-        # M1Fil.b, c and d, and the kit's no-fill layers. Our squares from the
-        # tiles before are on the filler layer too, so tiles keep their spacing.
-        near = area.enlarged(context, context)
-        keep = (region(8, 0, near) + region(8, 22, near)).sized(um(0.42)) + region(26, 0, near).sized(um(1.0)) \
-            + region(8, 23, near) + region(8, 24, near) + region(160, 0, near)
-        room = free - keep
-        if room.is_empty():
-            continue
-        before = top.child_instances()
-        top.fill_region(room, square.cell_index(), square_box, pya.Vector(um(2.5), 0), pya.Vector(0, row), None)
-        placed += top.child_instances() - before
-note(f"own fill: {placed} arrays of Metal1")
+            # Our squares from the tiles before are on the filler layer too,
+            # so tiles keep their spacing
+            near = area.enlarged(context, context)
+            keep = (region(number, 0, near) + region(number, 22, near)).sized(um(0.42)) \
+                + region(26, 0, near).sized(um(1.0)) + region(number, 23, near) + region(number, 24, near) \
+                + region(160, 0, near)
+            room = free - keep
+            if room.is_empty():
+                continue
+            before = top.child_instances()
+            top.fill_region(room, square.cell_index(), square_box, pya.Vector(um(step_x), 0), pya.Vector(0, um(step_y)),
+                            None)
+            placed += top.child_instances() - before
+    note(f"own fill: {placed} arrays of {name}")
 
-# Our squares keep clear of all other Metal1, so their area simply adds
-squares = pya.RecursiveShapeIterator(layout, top, layout.layer(8, 22))
-squares.unselect_all_cells()
-squares.select_cells([square.cell_index()])
-added = pya.Region(squares)
-report_worst({window: density + (added & pya.Region(window)).area() / window.area()
-              for window, density in densities.items()}, "with our Metal1 fill")
+    # Our squares keep clear of all other metal of their layer, so their area
+    # simply adds
+    squares = pya.RecursiveShapeIterator(layout, top, layout.layer(number, 22))
+    squares.unselect_all_cells()
+    squares.select_cells([square.cell_index()])
+    added = pya.Region(squares)
+    report_worst(name, {window: density + (added & pya.Region(window)).area() / window.area()
+                        for window, density in densities.items()}, f"with our {name} fill")
 
 # Global densities over the die, drawn shapes and fill together
 die_area = box.area()
