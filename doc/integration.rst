@@ -91,6 +91,7 @@ What the card must do
 - Sample each pin's ``CODE`` and ``FINE`` on the rising edge of its edge's forwarded clock (``FCLK_S`` for pins 0 and 1, ``FCLK_N`` for pins 2 and 3). Data is valid from 0.5 ns after one edge to 4.5 ns before the next. The forwarded clocks run whenever ``RST_N`` is high.
 - Keep ``SCLK`` at or below 25 MHz and ``CS_N`` high for at least 40 ns between frames. The first frame may start 40 ns after the release of ``RST_N``.
 - Hold ``TEST_MODE`` and ``SCAN_EN`` low in functional use.
+- Give the card's drivers in the card's own constraints when timing with the Liberty views. The views are written with an ideal edge on every input and no driving cell, so their clock-to-output delays start at the pad.
 
 Event outputs
 -------------

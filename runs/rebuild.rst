@@ -64,3 +64,148 @@ The tree stage (``flow/cts.tcl``, with its timing repair) ran six times on S3's 
      - 3d3ecbe3, be013a77
 
 All six logs are equal line for line once run times and memory are left out. Every run reported ``original HPWL 2378678.7 u`` before the first legalization, where T22 saw 2,378,694 to 2,378,718.5 um. The tree holds 1,539 buffers (``sg13g2_buf_4`` 1187, ``sg13g2_buf_8`` 238, ``sg13g2_buf_2`` 114), as in S3.
+
+Runs R5 and R6: two builds of one commit
+----------------------------------------
+
+Commit a5f8bea was cloned three times and built from empty build folders at the same time, on 15 cores:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Clone
+     - Environment
+     - Command
+   * - R5
+     - ``/work/rel121a``
+     - ``env -i`` with ``PATH``, ``HOME=/tmp``, ``PDK_ROOT``, ``FLOW_HOME`` and a 6,000-byte variable
+     - ``make -j3 gds``
+   * - R6
+     - ``/var/tmp/barograph/clones/second/rel121b``
+     - the working shell's own environment
+     - ``make -j3 gds``
+   * - S5
+     - ``/work/rel121``
+     - the working shell's own environment
+     - ``make -k -j3 signoff`` (release 1.2.1, below)
+
+All three reached the final database at 2 h 2 min (synthesis at 02:22, three detailed routers sharing the cores). Every stage's database was equal in all three, with one exception: the global route database (``5_1_grt.odb``) of R5 differs from R6's and S5's in 976 bytes of 76,349,660, in one region of the file. Its DEF and its route guides, dumped net by net, are equal, and the routed database that the next stage writes from it is equal again, so the difference is in data that the global router keeps in the database and that no later stage reads. It was not traced further.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage output
+     - R5, R6, S5 (md5, first 8 digits)
+   * - synthesised netlist
+     - 8ed038d7 in all three
+   * - floorplan, scan swap, placement
+     - 41131678, ee95e517, 55928ac8 in all three
+   * - tree, after repair, after the window stage
+     - 3d3ecbe3, be013a77, 779a1b34 in all three (the first two are T24's)
+   * - global route
+     - 6f2a56b8 (R5), f0498fb4 (R6, S5)
+   * - detailed route, ECO
+     - 56235ed9, 5a958253 in all three
+   * - final database, DEF, netlist (sha256, first 16 digits)
+     - db9eb2dad327439c, 9b90d792f455fee6, 228a22a126a4320b in all three
+
+Views without the board's driver
+--------------------------------
+
+The SDC sets ``sg13g2_buf_4`` as the driving cell of every input, ``CLK`` among them, for the flow's own timing. A timing model counts a port's driving cell into every arc that starts at the port, so the Liberty views carried the board's buffer in every clock-to-output delay and in the clock side of every setup and hold constraint. The SDC now leaves the drivers out when ``sdc_without_drivers`` is set, which only the Liberty view sets (commit a5f8bea). The ports keep an ideal edge (``set_input_transition 0``). We wrote both versions from S3's final database and compared the first entry of each arc's table (``/var/cache/barograph/t24/libarcs.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arcs
+     - Count
+     - Change at slow (ns)
+     - Change at fast (ns)
+   * - ``CLK`` rising edge to output
+     - 37
+     - -0.295
+     - -0.117
+   * - ``FCLK_S`` and ``FCLK_N`` from ``CLK``
+     - 2
+     - -0.295
+     - -0.117
+   * - ``SCLK`` to ``MISO``
+     - 1
+     - -0.297
+     - -0.117
+   * - clock tree path, max and min
+     - 4
+     - -0.297 to -0.240
+     - -0.117 to -0.097
+   * - setup against ``CLK``
+     - 2
+     - -0.058 to -0.054
+     - -0.020
+   * - hold against ``CLK``
+     - 2
+     - -0.056 to -0.051
+     - -0.020
+   * - setup and hold against ``SCLK``
+     - 6
+     - -0.061 to -0.049
+     - -0.020
+
+Every arc that starts at a clock port lost the buffer's delay, and the constraints lost the difference between the buffer's delay on the clock and on the data input. Two arcs of the 56 did not change. The card's integrator now adds its own drivers in its own constraints, as the integration notes say.
+
+R5 against R6, by ``scripts/compare_builds.sh`` on their final DEF and filled GDS::
+
+    COMPARE PASS DEF equal, 1047375 lines, sha256 9b90d792f455fee6
+    COMPARE PASS GDS equal by XOR on every layer
+    COMPARE PASS the two builds are identical
+
+The two GDS files differ in 1,044 bytes, all of them the creation and modification times that the writer puts into the library and cell headers (04:47:51 in R5, 04:46:40 in R6), which is why the comparison is an XOR and not a checksum.
+
+The comparison was seen to fail on a bad input: S3's final database with one inverter (``_0679_``) moved by one site, written as DEF and merged into an unfilled GDS by the flow's own GDS step, against S3's own (``/var/cache/barograph/t25``, by hand with the commands of ``make test-compare-builds-fails``)::
+
+    COMPARE FAIL DEF differs in 2 lines; first differences:
+    COMPARE   <     - _0679_ sg13g2_inv_1 + PLACED ( 1448160 1421280 ) N ;
+    COMPARE   >     - _0679_ sg13g2_inv_1 + PLACED ( 1448640 1421280 ) N ;
+    COMPARE FAIL GDS differs by XOR (status 1):
+    COMPARE     1/0        -            4      / 4
+    COMPARE     5/0        -            2      / 2
+    COMPARE     6/0        -            22     / 22
+    COMPARE     8/0        -            10     / 10
+    COMPARE     8/2        -            6      / 6
+    COMPARE     14/0       -            1      / 1
+    COMPARE FAIL the two builds differ
+
+The checksums of the final database and DEF are recorded in ``flow/base.txt``, which the metal-only change checks before it starts.
+
+Run S5: the first release run of 1.2.1, which failed
+----------------------------------------------------
+
+S5 built commit a5f8bea with ``make -k -j3 signoff`` in ``/work/rel121``, beside R5 and R6, and ended with make's status 2. Its database was R5's and R6's, and its whole sign-off run with the release bars gave::
+
+    FAIL  electrical   29 of 37 items passed, 184 s
+            fail slew/func/slow_1p08V_125C: 4 pins over; worst u_core.g_pin[0].u_pin/g_sram[0].u_sram.u_macro/A_DIN[27] 1.058 ns (at most 0.5952), u_core.g_pin[0].u_pin/g_sram[0].u_sram.u_macro/A_DIN[30] 0.8738 ns (at most 0.5952)
+            fail slew/func/typ_1p20V_25C: 2 pins over; worst u_core.g_pin[0].u_pin/g_sram[0].u_sram.u_macro/A_DIN[27] 0.6171 ns (at most 0.476), ...
+    FAIL  drc          3 of 4 items passed, 1703 s
+            fail rule/M2Fil.h: 1 of '5.18. M2Fil.h: Min. Metal2 and Metal2:filler coverage ratio for any 800.0 x 800.0 µm2 chip area [%]: 25.00' at (1600.00, 800.00) in barograph_chip
+    SIGNOFF FAIL barograph (not signed off): 28 passed; failed: drc, electrical; not applicable: frozen, rebuilt, levels, faults
+
+Both are faults of the flow that S3 had not met. The layout of 1.2.1 differs from S3's from the tree stage on, since the gates at the taps stand in another order, and so the closing stage's hold misses and the ECO's routes differ.
+
+**Slew.** The closing stage put 23 delay cells ahead of data pins with hold slack under 0.05 ns at fast, among them 10 of pin 0's first SRAM's ``A_DIN`` pins. It placed each cell at the origin of the cell that it feeds, which for a macro is its corner, about 450 um from its data pins, and an ``sg13g2_dlygate4sd1_1`` drove that wire (``hold_delay_18`` at (541.4, 593.5) um, its pin at (985, 605) um). The cell now starts at the pin (commit 161aec2, and 2c59b6c on the release branch). Trial T27 ran the fixed stage on S5's ECO database (``/var/cache/barograph/t27``) and sign-off's electrical check on its result: the ``A_DIN`` pins passed, and one address pin of pin 3's first SRAM stood 1.6% over its limit::
+
+    fail slew/func/slow_1p08V_125C: 1 pins over; worst u_core.g_pin[3].u_pin/g_sram[0].u_sram.u_macro/A_BIST_ADDR[0] 0.6046 ns (at most 0.5952)
+
+The closing stage had read that net under the limit on its own extraction, and buffers only drivers over it. It now buffers every driver within 10% of the slew or capacitance limit at slow (commit 59a0830, and 3c4538c on the release branch). On the same ECO database the stage then took five drivers, that pin's among them (trial T28, ``/var/cache/barograph/t28``)::
+
+    CLOSING 5 drivers within 10% of the slew or capacitance limit at slow
+    CLOSING u_core.g_pin[3].u_pin/load_slew7337/X: sg13g2_buf_8 closing_buffer_1
+
+and sign-off's checks on T28's final database read::
+
+    PASS  antenna      1 of 1 items passed, 34 s
+    PASS  electrical   37 of 37 items passed, 142 s
+    PASS  slack        84 of 84 items passed, 142 s
+
+**Metal2 density.** The fill step tops up Metal1 with its own squares where the kit's fill leaves an 800 um window under 30%, and left Metal2 to the kit. S5's window at (1600, 800) um, which holds the edge of two SRAMs, came out under the deck's 25% on Metal2. The own top-up now covers Metal2 too, with 1 um squares on a 2 um grid, at the fill rules' spaces (commit 3b0b9b6, and 2965c90 on the release branch).
+
+Release 1.2.1 is therefore commit 2965c90, which is a5f8bea with these three changes to ``flow/closing.tcl`` and ``flow/fill.py``. Main had meanwhile taken the RTL of release 1.3, so the release commits stand on a branch of their own from a5f8bea, merged into main.

@@ -278,7 +278,7 @@ Runs
      - 0.834
    * - trial T22, the clock tree stage's first detailed placement alone, run again on R4's placed database with the same input (tree_plan.rst)
      - clock tree, first legalization
-     - seven runs reported 2,378,694 to 2,378,696 um of wire before legalization, at 8 threads and at 1; three runs with address-space randomization off all reported 2,378,694 um, and two more with a longer environment reported S3's and R4's figures
+     - seven runs reported 2,378,694 to 2,378,696 um of wire before legalization, at 8 threads and at 1; three runs with address-space randomization off all reported 2,378,694 um, and two more with a longer environment reported S3's and R4's figures. The cause was the flow's order of the gates by handle, found in T24 (rebuild.rst)
      -
      -
      -
@@ -308,3 +308,44 @@ Runs
      - 0
      - 0 DRC, 0 router violations, LVS 24 of 24
      - 0.832
+   * - trial T24, the clock tree stage alone on S3's placed database, six times with address-space randomization on and off, in two folders and with environments of different sizes, after the flow orders objects by name (rebuild.rst)
+     - clock tree and repair
+     - one database (md5 3d3ecbe3 after the tree, be013a77 after repair) and one log in all six; 2,378,678.7 um before the first legalization in every run
+     -
+     -
+     -
+     -
+     -
+   * - R5 and R6, ``make -j3 gds`` from empty build folders at commit a5f8bea in two clones, R5 with a bare environment and a 6,000-byte variable (rebuild.rst)
+     - sealed, filled GDS
+     - +0.221
+     - 0
+     - +0.049
+     - 0
+     - 0 router violations
+     - 0.833
+   * - S5, ``make -k -j3 signoff`` from an empty build folder at commit a5f8bea, beside R5 and R6, with their database (rebuild.rst)
+     - sealed, filled GDS; SIGNOFF FAIL with the release bars: electrical (four SRAM data pins over the slew limit behind the closing stage's delay cells) and DRC (M2Fil.h in one window); 28 checks passed
+     - +0.221
+     - 0
+     - +0.049
+     - 0
+     - 1 DRC rule, 0 router violations, LVS 24 of 24
+     - 0.833
+   * - trial T25, the change stage (``flow/change.tcl``) on S3's final database, seven variants c1 to c7, and c8 on R5's final database (change.rst)
+     - final database
+     - c7 and c8: no DRC and no antenna violation; sign-off's equiv, rtl, frozen, gatesim and antenna pass on both
+     -
+     -
+     -
+     -
+     -
+   * - trials T27 and T28, the closing stage with the delay cells at their pins, and then with the 10% electrical margin, on S5's ECO database (rebuild.rst)
+     - final database
+     - T27: sign-off's electrical check failed on one SRAM address pin (0.6046 ns against 0.5952); T28: five drivers buffered, that pin's among them, and sign-off's electrical (37 of 37), slack and antenna checks pass
+     - +0.221
+     - 0
+     - +0.050
+     -
+     -
+     -

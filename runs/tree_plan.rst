@@ -410,7 +410,7 @@ Run S3, release 1.2
 
 Run S3 is the release run of release 1.2: ``make -k -j3 signoff`` from an empty build folder in a fresh clone at commit c85c760, where sign-off also compares the locked files. Every stage, the views and both sign-off runs ran at that commit, and nothing was stopped or resumed. S3 carries every fix after R3. Its sign-off lines are in runs, Whole sign-off run.
 
-Run R4 had built the same commit from an empty build folder before, and was stopped with its working session during its sign-off run, before the filled GDS was written. Its stages took 1 h 15 min from synthesis to the final database. R4's final database, filled afterwards by the flow's fill step, served as a preview while S3 ran, and its whole sign-off run with the release bars gave SIGNOFF PASS with 29 checks. R4 and S3 are not the same layout, although commit, inputs and thread count are. Their databases are equal up to placement and part at the clock tree stage, whose first detailed placement reported 2,378,636.9 um of wire in R4 and 2,378,718.5 um in S3. In trial T22 that step ran alone on R4's placed database, and the database going into it had the same checksum every time. Seven runs reported 2,378,694 to 2,378,696 um before legalization (four at 8 threads, three at 1 thread), and three runs with address-space randomization off (``setarch -R``) all reported 2,378,694 um. With randomization off, two more runs whose environments differed only by one variable's length reported 2,378,718.5 and 2,378,636.9 um, which are S3's and R4's figures exactly. The detailed placer's result therefore depends on where the process's memory lands, and turning randomization off only ties it to the environment (the clone's path among it), so it does not make a rebuild in another folder repeat a layout. The flow runs as before, and the cause lies in the placer. R4's figures are not used below.
+Run R4 had built the same commit from an empty build folder before, and was stopped with its working session during its sign-off run, before the filled GDS was written. Its stages took 1 h 15 min from synthesis to the final database. R4's final database, filled afterwards by the flow's fill step, served as a preview while S3 ran, and its whole sign-off run with the release bars gave SIGNOFF PASS with 29 checks. R4 and S3 are not the same layout, although commit, inputs and thread count are. Their databases are equal up to placement and part at the clock tree stage, whose first detailed placement reported 2,378,636.9 um of wire in R4 and 2,378,718.5 um in S3. In trial T22 that step ran alone on R4's placed database, and the database going into it had the same checksum every time. Seven runs reported 2,378,694 to 2,378,696 um before legalization (four at 8 threads, three at 1 thread), and three runs with address-space randomization off (``setarch -R``) all reported 2,378,694 um. With randomization off, two more runs whose environments differed only by one variable's length reported 2,378,718.5 and 2,378,636.9 um, which are S3's and R4's figures exactly. The result therefore depends on where the process's memory lands, and turning randomization off only ties it to the environment (the clone's path among it), so it does not make a rebuild in another folder repeat a layout. We put the cause in the placer at the time. It lay in the flow: the stage set each pin's sub-channel gates in a row in the order of their handles, which are memory addresses, just before that legalization, and the wire length before legalization moved with that order. Ordered by name, the stage gives one database with randomization on and off and in any environment (runs, A layout that rebuilds). R4's figures are not used below.
 
 The tree stage built 1,539 buffers, and the port-register search found 45 SPI port registers, where the search of release 1.1 took 92::
 

@@ -87,10 +87,14 @@ It runs `make ci`: `signoff run signoff/barograph.toml --only lock,design,bench,
 | `make check-sram-enable`, `check-sram-enable-netlists`, `sram-monitor-figures` | the bench with a monitor at every SRAM's pins, on the RTL or on both netlists: no macro enabled in a cycle without a read or write, and the workload's enabled and accessed cycles |
 | `make bist-fault`, `bist-record` | the BIST run with one SRAM read bit inverted, on the RTL and the final netlist, which must flag exactly that macro, and its record in runs/bist.rst |
 | `make area-breakdown` | standard-cell area by class at placement, after the tree and in the final database |
-| `make check-spare-cells`, `spare-list`, `spare-image` | spare-cell groups in the final database: a group within 200 um of every standard cell, every function in each group, supplies connected, inputs on tie cells, outputs open, none on a clock net or in a chain; their table for the integration notes and their picture |
+| `make check-spare-cells`, `spare-list`, `spare-image` | spare-cell groups in the final database: a group within 200 um of every standard cell, every function in each group, supplies connected; unused cells with inputs on tie cells, outputs open, none on a clock net or in a chain; cells in use with every input on a functional net and a loaded output; their table for the integration notes and their picture |
 | `make clock-groups` | clock arrivals by group, skew and insertion of the CLK registers and the tree's cells by size, on the final database at slow and fast |
 | `make test-checks`, `test-*-fails` | each own check on a bad input, which must fail |
-| `make signoff` | every stage from a clean checkout, a sign-off run of the checks whose figures runs/signoff.csv records (with `--record`), the whole sign-off run with the release bars, and every own check |
+| `make signoff` | every stage from a clean checkout, a sign-off run of the checks whose figures runs/signoff.csv records (with `--record`), the whole sign-off run with the release bars, and every own check. With `flow/base.txt` present it builds the release as a metal-only change: the base release at its commit in `build/base`, its checksums, then the change stage |
+| `make base`, `change` | the base release alone (final database and GDS), and the change stage on it (`flow/change.tcl`) |
+| `make layer-diff` | the GDS layers on which the change differs from its base, by shapes; fails on any layer but metal and via |
+| `make compare-builds OTHER=FLOW_DIR` | the final DEF and filled GDS against another build's (`scripts/compare_builds.sh`) |
+| `make test-compare-builds-fails` | the same comparison against a copy with one cell moved by one site, which must fail |
 | `make ci` | what CI runs |
 
 Hand-off views, built from the final database by `make views` into `build/flow/final/` and never committed:
