@@ -87,3 +87,25 @@ Every new net of c7 is under 275 um, and a NAND or NOR input at the end of 470 u
      - setup +2.381 ns at slow, hold +0.547 ns at slow and +0.175 ns at fast
 
 The first ``frozen`` run listed Metal1 to Metal5 and their vias under ``layers``, which names the layers that must not change, and failed on every one of them as it should. The configuration now keeps the top metals there. Detailed routing also moved the wires of a few nets that the stage did not touch (``net3627``, a Via4 in c7), to clear its own violations; ``frozen`` counts these among the rerouted nets.
+
+Trial T30: the stage on release 1.2.1
+-------------------------------------
+
+The same stage ran on run R7's final database, which is release 1.2.1's (``/var/cache/barograph/c9``). It took the same 17 spares and routed 41 nets again; detailed routing went from 131 violations to none in four iterations, and no antenna rule broke::
+
+    CHANGE antennas: 0 violations
+    CHANGE 17 spare cells, 41 nets routed again, bit 17 clocked from clknet_273 (7 loads)
+    CHANGE scan link: spare_38_flop after u_core.u_chip_regs.error_enable\[16\]$_DFF_PN1_, ahead of hold7220
+
+On the result, the scan shift passed through every chain with chain 3 at 1,917 flops, and sign-off's checks read::
+
+    PASS  equiv        6 of 6 items passed, 51 s
+    PASS  antenna      1 of 1 items passed, 52 s
+    PASS  frozen       8 of 8 items passed, 75 s
+
+with ``frozen`` started from release 1.2.1's final database (base layers, pins, pin order, outline and the top metals kept). ``rtl`` and ``gatesim`` were run on T25's c7 and c8 and not again here.
+
+Run S7: release 1.3
+-------------------
+
+S7 is ``make -k -j3 signoff`` from an empty build folder at commit f8b1221, whose ``flow/base.txt`` names release 1.2.1. It builds 1.2.1 again at commit 2965c90 in ``build/base`` (its fourth build, in a fourth folder), checks the checksums, makes the change, fills the GDS, writes the views and signs off with ``--record`` and ``--release``. It started at 06:55 at low priority beside the release runs of 1.2.1 and had not finished when this record was written, so there is no verdict for release 1.3 yet. An earlier start of the same make on the base a5f8bea reproduced the base's databases through the window stage (placement 55928ac8, window stage 779a1b34) before it was stopped when a5f8bea failed sign-off.

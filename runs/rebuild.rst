@@ -209,3 +209,35 @@ and sign-off's checks on T28's final database read::
 **Metal2 density.** The fill step tops up Metal1 with its own squares where the kit's fill leaves an 800 um window under 30%, and left Metal2 to the kit. S5's window at (1600, 800) um, which holds the edge of two SRAMs, came out under the deck's 25% on Metal2. The own top-up now covers Metal2 too, with 1 um squares on a 2 um grid, at the fill rules' spaces (commit 3b0b9b6, and 2965c90 on the release branch).
 
 Release 1.2.1 is therefore commit 2965c90, which is a5f8bea with these three changes to ``flow/closing.tcl`` and ``flow/fill.py``. Main had meanwhile taken the RTL of release 1.3, so the release commits stand on a branch of their own from a5f8bea, merged into main.
+
+Trial T29: the Metal2 top-up on S5's layout
+-------------------------------------------
+
+The fill step of commit 2965c90 ran on S5's merged GDS (``/var/cache/barograph/t29``), and sign-off's DRC check ran on the result::
+
+    density Metal2 worst 800 um window 24.9% at (1200, 400) um before our Metal2 fill
+       1292 s  own fill: 22248 arrays of Metal2
+    density Metal2 worst 800 um window 29.9% at (1200, 400) um with our Metal2 fill
+
+The deck's density rules found nothing (M1Fil.h and M2Fil.h among them), and its front-end and back-end rules nothing but the 914 markers where bond pads meet their I/O cells, which the command does not count. A run without the release bars also runs the kit's extra rules, and they found 11 ``M2Fil.b`` markers (Metal2 filler space under 0.42 um), each between two of our own squares about 0.3 um apart. The fill places each separate part of a tile's free area on a grid of its own origin, so squares of two parts that meet at a corner can stand closer than the rule. The release run leaves the extra rules out above 10,000 cells, so they bind no check of the release, but the squares should share one origin. That is not done yet. The extra rules' last deck had not finished when this was written.
+
+Runs R7 and S6: release 1.2.1
+-----------------------------
+
+R7 started ``make -k -j3 signoff`` from an empty build folder in ``/work/rel121s`` at commit 3c4538c (05:19). Commit 2965c90, which changes only ``flow/fill.py``, was checked out in the clone at 05:24, while the make was in the placement stages, so every stage from the closing stage on, and the fill step, ran the files of 2965c90, and every stage before them ran files equal to 2965c90's. S6 built 2965c90 alone from an empty build folder in a third clone (``/var/tmp/barograph/clones/third/rel121r``, a bare environment with a 7,000-byte variable): ``make -j3 gds`` from 05:26, then ``make -k -j3 signoff`` in the same folder.
+
+R7 reached its final database at 06:53 and its filled GDS at 07:26, S6 at 06:59 and 07:31, with R7's sign-off, S6's, release 1.3's run S7 and the trials sharing the cores. The closing stage read the same in both::
+
+    CLOSING 5 drivers within 10% of the slew or capacitance limit at slow
+    CLOSING 23 data pins under 0.05 ns
+    CLOSING round 1: 23 delay cells, 0 data pins still under 0.05 ns
+    CLOSING after slow: setup 0.221 ns, hold 0.145 ns
+    CLOSING after fast: setup 2.994 ns, hold 0.050 ns
+
+and the two builds are one layout::
+
+    COMPARE PASS DEF equal, 1047380 lines, sha256 2fc249b08ea94c2e
+    COMPARE PASS GDS equal by XOR on every layer
+    COMPARE PASS the two builds are identical
+
+Their final databases have the sha256 af04f07bf04a72be49d2360abbb1151b12d484a0e4e9f2a1c436d2618ee15918 and their DEF 2fc249b08ea94c2e5fdc8d0ad45b29a4eb4832fe72dccc8f4ad7b0fc19e8245f, which ``flow/base.txt`` records. Their own Metal2 fill brought the worst 800 um window from 24.9% to 29.9%.

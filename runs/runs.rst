@@ -349,3 +349,37 @@ Runs
      -
      -
      -
+   * - trial T29, the fill step of commit 2965c90 on S5's merged GDS, and sign-off's DRC on it (rebuild.rst)
+     - filled GDS
+     - Metal2 worst window 24.9% before and 29.9% after the own squares; the deck's density, front-end and back-end rules clean; the kit's extra rules, which a release run leaves out, found 11 ``M2Fil.b`` markers between the own Metal2 squares
+     -
+     -
+     -
+     -
+     - 0 in the release deck
+     -
+   * - R7, ``make -k -j3 signoff`` from an empty build folder at commit 3c4538c, with 2965c90 (``flow/fill.py`` alone differs) checked out before the closing stage (rebuild.rst, signoff.rst)
+     - sealed, filled GDS; the whole sign-off run with the release bars was still running at the time of this record (every check finished so far passed)
+     - +0.221
+     - 0
+     - +0.049
+     - 0
+     - 0 router violations; DRC and LVS not finished
+     - 0.833
+   * - S6, release 1.2.1: ``make -j3 gds`` and then ``make -k -j3 signoff`` from an empty build folder at commit 2965c90, in a third clone with a bare environment (rebuild.rst)
+     - sealed, filled GDS; final DEF and GDS equal to R7's; its sign-off run was still running at the time of this record
+     - +0.221
+     - 0
+     - +0.049
+     - 0
+     - 0 router violations
+     - 0.833
+   * - trial T30, the change stage on R7's final database, which is release 1.2.1's (change.rst)
+     - final database
+     - 17 spares, 41 nets routed again, no DRC or antenna violation; scan shift through every chain (chain 3 at 1,917 flops); sign-off's equiv, antenna and frozen pass
+     -
+     -
+     -
+     -
+     -
+     -

@@ -4,18 +4,18 @@ barograph,bench_mevents_per_s,400
 barograph,bench_start_latency_cycles,6
 barograph,bench_window_end_ns,270775
 barograph,bench_window_start_ns,250775
-barograph,cell_area_um2,833414
+barograph,cell_area_um2,833445
 barograph,core_area_um2,3.6316e+06
 barograph,die_area_um2,6.9762e+06
 barograph,excepted_endpoints,914
 barograph,exceptions,15
-barograph,hold_slack_ns,0.035322
+barograph,hold_slack_ns,0.048842
 barograph,max_delays_ns,30
 barograph,multicycles,3
 barograph,period_ns,10
-barograph,power_mw,107.126
-barograph,setup_slack_ns,0.358602
+barograph,power_mw,107.111
+barograph,setup_slack_ns,0.220808
 barograph,start_latency_spread_cycles,0
 barograph,synth_cells,37246
 barograph,timed_endpoints,95954
-barograph,wire_length_um,2.99077e+06
+barograph,wire_length_um,2.99401e+06

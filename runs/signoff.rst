@@ -1,6 +1,22 @@
 Whole sign-off run
 ==================
 
+Run R7, release 1.2.1's sign-off
+--------------------------------
+
+R7's whole sign-off run with the release bars (``build/flow/signoff_full`` in ``/work/rel121s``) had not finished when this record was written. Every check that had finished passed: lock, design, size, bench, structure, placement, antenna, coverage, crossings, equiv, grid, macros, parasitics, electrical (37 of 37), corners, slack (84 of 84), exceptions, clocks (26 of 26), constrained, sdc, power, routing, ir, rtl and mutants. Setup at slow is +0.221 ns in func, bist and capture and hold at fast +0.049 ns (record run), and sign-off's arrivals give a ``CLK`` register skew of 0.580 ns and a mean insertion of 3.041 ns.
+
+Run S5, the first release run of 1.2.1
+--------------------------------------
+
+S5 built commit a5f8bea with ``make -k -j3 signoff`` from an empty build folder, and its whole run with the release bars failed (runs, A layout that rebuilds, Run S5)::
+
+    FAIL  electrical   29 of 37 items passed, 184 s
+    FAIL  drc          3 of 4 items passed, 1703 s
+    SIGNOFF FAIL barograph (not signed off): 28 passed; failed: drc, electrical; not applicable: frozen, rebuilt, levels, faults
+
+Every other check passed, LVS with 24 of 24 items, and its worst items in ``func`` were setup +0.221 ns at slow and hold +0.049 ns at fast.
+
 Run S4, a tree that did not become the release
 ----------------------------------------------
 

@@ -4,21 +4,21 @@ Barograph-ETG is a four-pin event timing generator for tester channel cards. Eac
 
 ![Barograph-ETG after routing: pad ring, two SRAM rows, pin bands and the empty northeast keep-out](runs/barograph_routed.png)
 
-The routed chip of run S3, release 1.2, without the supply straps and top metals (runs, Clock tree to a plan).
+The routed chip of run R7, release 1.2.1, without the supply straps and top metals (runs, A layout that rebuilds).
 
 The specification is in `doc/`: the design (Barograph-ETG specification), the ports and registers (Barograph-ETG interface), integration notes for the card with the pad order and the spare-cell groups, the review table and the release note. Run records are in `runs/`.
 
 ## Status
 
-Release 1.2 is signed off. Run S3 built the chip with one `make -k -j3 signoff` from an empty build folder in a fresh clone at commit c85c760, where sign-off also compares the locked files. Every stage, the hand-off views and both sign-off runs ran at that commit. The record run (`--record`) gives the figures in runs/signoff.csv, and the whole run with the release bars (`--release`) gives SIGNOFF PASS for `barograph`: 30 checks pass, the comparison with the locked files among them, none fails, and frozen, rebuilt, levels and faults do not apply for `barograph`. Every own check in the same make passed, and each failing case failed as it must (make's status 0).
+Release 1.2.1 is not signed off yet: its sign-off runs were still running when this landed. Run R7 built it from an empty build folder in a fresh clone with `make -k -j3 signoff`, started at commit 3c4538c, with commit 2965c90 (`flow/fill.py` alone differs) checked out before its closing stage, and run S6 built 2965c90 alone from an empty build folder in a third clone, with `make -j3 gds` and then `make -k -j3 signoff` in the same folder, whose sign-off run was still running when this landed. Release 1.2.1 is release 1.2's design and RTL with a flow that rebuilds bit for bit: S6 and run R7, a second build of the same files in another clone, give the same final DEF and the same GDS by an XOR on every layer, and so did two builds of the earlier commit a5f8bea in different folders and environments (runs R5 and R6). The flow had ordered the clock tree stage's gates by their memory addresses, which is what parted two builds of release 1.2 (runs, A layout that rebuilds). The checksums of release 1.2.1's final database and DEF are in `flow/base.txt`, and it replaces release 1.2 (run S3, commit c85c760) as the layout whose base layers a metal-only fix keeps.
 
-Against release 1.1 (run S2) the clock tree is built to the plan in the specification (Clocks, Clock tree) and holds 1,566 buffers (24,384 um2) where S2 had 3,014 (116,067 um2). The clock draws 6.13 mW at full load where it drew 14.59 mW, and 51 spare-cell groups stand in the layout for metal-only fixes. The tree meets its targets except the mean insertion at slow, which is 3.253 ns by the own clock-arrival script and 3.049 ns by sign-off against 3.0 ns. That item stands in `signoff/pending` with its cause (runs, Clock tree to a plan, Mean insertion), since three tree designs did not reach it. Sign-off's items all pass, so the row covers no failing check. A fourth design, with an `sg13g2_buf_16` trunk and the clock nets on Metal4 and Metal5 (commit c15bb1b), was built from empty in run S4: it met the mean insertion (2.795 ns own) but left the `CLK` register skew at 0.826 ns against 0.6, so it did not replace release 1.2, and main builds S3's tree again (runs, Clock tree to a plan, Run S4).
+Release 1.3, a metal-only change of release 1.2.1, is not signed off yet. It adds bit 17 of `ERROR_ENABLE` (BIST fail), which puts a memory fault on `ERROR` (Barograph-ETG interface, Registers), on 17 spare cells, and `make signoff` at main builds release 1.2.1 again at its commit, checks its checksums and makes the change (`flow/change.tcl`). The change stage ran on release 1.2.1's final database in trial T30 (no DRC or antenna violation, scan shift through every chain, and sign-off's equiv, antenna and frozen checks passing), but the release run of 1.3 has not finished (runs, A metal-only change).
 
-Two builds of the same commit are not identical. The detailed placer's result depends on where the process's memory lands, which parted run R4 from S3 at the clock tree stage (runs, Clock tree to a plan, Run S3). Both builds passed sign-off with the release bars, but a rebuild of this commit will not give S3's database bit for bit, and turning address-space randomization off only ties the result to the environment.
+The clock tree of releases 1.2 and 1.2.1 meets its targets except the mean insertion at slow (3.245 ns by the own clock-arrival script and 3.041 ns by sign-off in run R7, against 3.0 ns), which stands in `signoff/pending` with its cause (runs, Clock tree to a plan, Mean insertion). In release 1.2.1 the `CLK` register skew at slow is 0.613 ns by the own script against 0.6 (0.580 ns by sign-off, S3 0.588 and 0.554), which stands in `signoff/pending` too. A fourth tree design (run S4, commit c15bb1b) met it and missed the `CLK` register skew, so main keeps S3's tree.
 
-RTL freeze: the RTL is frozen at commit 8b333cf, and has not changed since. Flat timing across a hierarchy does not apply, since the chip is one level.
+RTL freeze: the RTL was frozen at commit 8b333cf, and that RTL is release 1.2.1's. The freeze was lifted for the BIST fail enable of release 1.3 alone (commit dc846fc) and holds again after it. Flat timing across a hierarchy does not apply, since the chip is one level.
 
-Figures from run S3 unless a row names another run. Sign-off's own figures come from its whole run in `make signoff` (`build/flow/signoff_full`) and its record run (`build/flow/signoff_full_record`, recorded in runs/signoff.csv), the others from the project's own checks in the same `make signoff`.
+Figures from run S3 (release 1.2) unless a row names another run; release 1.2.1's figures against them are in the release note (Release 1.2.1). Sign-off's own figures come from its whole run in `make signoff` (`build/flow/signoff_full`) and its record run (`build/flow/signoff_full_record`, recorded in runs/signoff.csv), the others from the project's own checks in the same `make signoff`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
