@@ -226,7 +226,10 @@ netlist: $(FINAL).v
 # GDS: the kit's cell layouts and seal ring merged with the final DEF, then fill
 KLAYOUT ?= klayout
 KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
-KLAYOUT_RUN := PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) $(KLAYOUT) -n sg13g2 -zz
+# The kit's PCell library writes and removes one fixed file in the temporary
+# folder as each KLayout starts, so two at once (two builds, or two steps of
+# one) can lose it and stop: each run gets a temporary folder of its own
+KLAYOUT_RUN := TMPDIR=$$(mktemp -d) PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) $(KLAYOUT) -n sg13g2 -zz
 settings = $(shell echo 'source flow/settings.tcl; puts [join [list $(1)]]' | tclsh)
 # The seal ring cell's width runs along y, so it gets the die's height
 $(FLOW_DIR)/final/sealring.gds: flow/settings.tcl
