@@ -162,7 +162,12 @@ def report_worst(name, densities, when):
 # of the SRAMs and out of the monitor keep-out, and keep the fill rules' space
 # to drawn metal and fill (0.42 um), to TRANS (1 um) and off the no-fill layers.
 macros = pya.Region([inst.bbox() for inst in top.each_inst() if inst.cell.name.startswith("RM_IHPSG13")])
-for name, number, step_x, step_y in (("Metal1", 8, 2.5, settings["row_height"]), ("Metal2", 10, 2.0, 2.0)):
+# Metal2's squares stand on one grid from the core's corner: stepped from an
+# origin of each part of a tile's free area, squares of two parts that meet
+# stood 0.3 um apart (M2Fil.b, run R8). Metal1's, a line in each empty row,
+# showed no such pair and keep an origin for each part.
+for name, number, step_x, step_y, origin in (("Metal1", 8, 2.5, settings["row_height"], None),
+                                             ("Metal2", 10, 2.0, 2.0, core.p1)):
     densities = densities_of(number)
     report_worst(name, densities, f"before our {name} fill")
     short = pya.Region([window for window, density in densities.items() if density < 0.30])
@@ -191,7 +196,7 @@ for name, number, step_x, step_y in (("Metal1", 8, 2.5, settings["row_height"]),
                 continue
             before = top.child_instances()
             top.fill_region(room, square.cell_index(), square_box, pya.Vector(um(step_x), 0), pya.Vector(0, um(step_y)),
-                            None)
+                            origin)
             placed += top.child_instances() - before
     note(f"own fill: {placed} arrays of {name}")
 
