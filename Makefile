@@ -13,6 +13,10 @@ FLOW_DIR ?= $(BUILD)/flow
 # make signoff builds the release as a change of the base that flow/base.txt
 # names, and reads the base's stage databases; other goals build every stage
 CHANGE ?= $(if $(wildcard flow/base.txt),$(filter signoff change base,$(MAKECMDGOALS)))
+# A recursive make (the SRAM enable check on the netlists) has other goals, so
+# it takes the mode from here: without it, run S7's built every stage again in
+# this folder to reach a final netlist of its own
+export CHANGE
 STAGE_DIR := $(if $(CHANGE),$(BUILD)/base/build/flow,$(FLOW_DIR))
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || echo $(sort $(wildcard rtl/*.sv)))
 RTL_INCLUDE ?= rtl
