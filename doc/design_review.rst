@@ -136,7 +136,7 @@ The clock tree and the spare cells were added to the specification after the fir
    * - S6
      - An ECO adds a register beside an SRAM's 32-bit read-data register. The spare flop has ``CLK``, ``RESET_B``, ``SCE`` and ``SCD`` on tie cells. Where those 32 flops are the registers of one gated net, the tree splits them into four leaves of exactly eight, the kit's fanout limit, so a ninth clock pin fails the fanout check. On such a leaf, up to 200 um of new wire would also move its eight registers by 0.045 ns at slow (0.232 to 0.277 ns). The group's buffer used as a new leaf adds a level of about 0.22 to 0.27 ns that metal alone cannot balance. ``RESET_B`` needs the core reset or a 1, and the group holds no ``sg13g2_tiehi``. With ``SCE`` and ``SCD`` tied low the new flop is in no chain, and the scan shift simulation, which only walks the chains, would not see the loss of full scan.
      - minor
-     - Kept as planned, with the cost written in the integration notes (Spare cells). The tree splits a net's registers into clusters of nearly equal size, so most leaves drive fewer than eight (in run R3, 837 of 1,103, and in run S3, 895 of 1,161 register leaves) and can take one more clock pin, and ``RESET_B`` takes the core reset, which passes every group. A flop added this way stays out of the scan chains, which is the price of a metal-only fix. Tying the spare flops into the tree and the chains now would clock them at full load for a fix that may never come.
+     - Kept as planned, with the cost written in the integration notes (Spare cells). The tree splits a net's registers into clusters of nearly equal size, so most leaves drive fewer than eight (in run R3, 837 of 1,103, and in run S3, 895 of 1,161 register leaves) and can take one more clock pin, and ``RESET_B`` takes the core reset, which passes every group. A flop added this way stays out of the scan chains, which is the price of a metal-only fix. Tying the spare flops into the tree and the chains now would clock them at full load for a fix that may never come. Release 1.3 used one spare flop this way: its clock came from a leaf of the ``ERROR_ENABLE`` clock gate with seven loads, its reset from the core reset, and it joined scan chain 3 in metal after bit 16, which made the chain one flop longer, and the scan shift passed through every chain (runs, A metal-only change, Runs S7 and S8).
      - open: a metal-only fix is not part of this revision
    * - S7
      - The requirements ask that every cell serve the function. The 51 planned groups add 612 cells (nine spares and three ties each) and about 8,160 um2, all with open outputs, so none of them serves a function of this revision.

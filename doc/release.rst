@@ -1,14 +1,102 @@
-Release 1.3 (not yet built)
-===========================
+Release 1.3
+===========
 
-Release 1.3 adds bit 17 of ``ERROR_ENABLE`` (BIST fail) to release 1.2.1, made in metal on its spare cells (Barograph-ETG interface, Registers; runs, A metal-only change). Firmware that wants a memory fault on ``ERROR`` writes ``ERROR_ENABLE`` with bit 17 set, for example 0x0003FFFF to keep every flag enabled; firmware that never writes the bit sees no change, since it resets to 0. The RTL, the bench and the change stage are in main, and ``flow/base.txt`` names release 1.2.1 (commit 2965c90) with the checksums of its final database and DEF, so that ``make signoff`` builds 1.2.1 again at its commit, checks it and makes the change. Its release run (run S7, at commit f8b1221) had not finished when this note was written, so release 1.3 is not signed off and gives no figures here. The change stage ran on release 1.2.1's final database in trial T30 (no DRC or antenna violation, scan shift through every chain, and sign-off's equiv, antenna and frozen checks passing), and on the final database of the earlier base (commit a5f8bea) in trial T25, where sign-off's equiv, rtl, gatesim, antenna and frozen checks passed and the scan shift ran through the longer chain.
+Release 1.3 of Barograph-ETG adds bit 17 of ``ERROR_ENABLE`` (BIST fail) to release 1.2.1, made in metal on its spare cells (Barograph-ETG interface, Registers; runs, A metal-only change). It is commit 4e506b4, and its release run is run S8: one ``make -k -j3 signoff`` from an empty build folder in a fresh clone at that commit. That make built release 1.2.1 again at its commit 2965c90 in a folder of its own, checked its final database and DEF against the checksums in ``flow/base.txt``, made the change (``flow/change.tcl``), filled and sealed the GDS, wrote the views and ran sign-off with ``--record`` and then with ``--release``. The release is signed off: S8's whole sign-off run with the release bars ends SIGNOFF PASS for ``barograph`` with 31 checks passing, ``frozen`` and ``lock`` among them, and every own check of the make passed, with make's status 0 (runs, Whole sign-off run, Run S8). Run S7, an earlier build of the same change at commit ca88f9e, also passed sign-off, but one of its own checks began to build the flow again and was stopped (runs, A metal-only change, Run S7).
 
-The change routes only wires and vias from Metal1 to Metal5, and the fill on those layers follows them. It uses 17 spare cells in groups 30, 38 and 46, which the integration notes list (Spare cells).
+Firmware that wants a memory fault on ``ERROR`` writes ``ERROR_ENABLE`` with bit 17 set and the flag enables that it keeps, 0x0003FFFF for all. Firmware that never writes the bit sees no change, since it resets to 0; bits 31:18 still read 0.
+
+The change adds, removes, moves and resizes no cell. It uses 17 of the 612 spare cells, in three groups one above the other at x = 1,521 to 1,523 um: groups 30 and 38 of the shared logic, centred at y = 1,172 and 1,406 um, and group 46 of pin 3's region at y = 1,641 um (integration notes, Spare cells, whose table marks the cells in use):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Cells used
+     - Function
+   * - 38
+     - ``spare_38_flop`` (``sg13g2_sdfrbpq_1``), ``_nand2``, ``_nor2``, ``_xor2``, ``_inv_0``, ``_a21oi``, ``_mux2``
+     - bit 17, clocked from leaf ``clknet_273`` of the ``ERROR_ENABLE`` clock gate (7 loads of 8), reset by the core reset, on scan chain 3 after bit 16; its read-back into ``bus_rdata[17]``; the enable and the OR into ``ERROR``
+   * - 30
+     - ``spare_30_nor2``, ``_mux2``, ``_inv_0``, ``_nand2``, ``_inv_1``
+     - any BIST fail bit of pins 0 and 1
+   * - 46
+     - ``spare_46_nor2``, ``_mux2``, ``_inv_0``, ``_nand2``, ``_inv_1``
+     - any BIST fail bit of pins 2 and 3
+
+The change routes 41 nets again on Metal1 to Metal5, and scan chain 3 grows from 1,916 to 1,917 flops. Sign-off's frozen check, started from release 1.2.1's final database, counts 0 cells added, removed, resized and moved and no change on the base layers, pins, pin order, outline or top metals. The masks that change are those of the metal and via layers that the layer difference lists (Metal1, Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4, Metal5); no front-end layer and no top metal changes. Metal2's own fill squares stand on one grid from this release on (runs, A layout that rebuilds, Trial T31), so that Metal2's fill differs from 1.2.1's over the whole die, where the wiring differs only around the change.
+
+Against release 1.2.1 (run R8), release 1.3 (run S8) reads, by sign-off's record run unless a figure names an own check:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R8 (1.2.1)
+     - S8 (1.3)
+     - Target
+   * - Setup, func and bist, slow / typical / fast
+     - +0.221 / +2.536 / +2.994 ns
+     - +0.199 / +2.539 / +2.995 ns
+     - 0 ns
+   * - Setup, capture, slow / typical / fast
+     - +0.221 / +2.679 / +3.564 ns
+     - +0.199 / +2.681 / +3.565 ns
+     - 0 ns
+   * - Setup, shift, slow / typical / fast
+     - +16.769 / +18.592 / +18.968 ns
+     - +16.769 / +18.590 / +18.967 ns
+     - 0 ns
+   * - Hold, every mode, slow / typical / fast
+     - +0.145 / +0.088 / +0.049 ns
+     - +0.145 / +0.088 / +0.049 ns
+     - 0 ns
+   * - Port-register skew, func and capture, slow (sign-off ``clocks``)
+     - 0.214 and 0.447 ns
+     - 0.214 and 0.444 ns
+     - at most 0.5 ns
+   * - Event output registers against their forwarded-clock gate, slow (own)
+     - -0.097 to +0.149 ns
+     - -0.101 to +0.146 ns
+     - within 0.5 ns
+   * - Tree buffers and area (own)
+     - 1,566, 24,384 um2
+     - 1,566, 24,384 um2
+     - at most 1,600 and 40,000 um2
+   * - ``CLK`` register skew and mean insertion, slow (own; sign-off's arrivals)
+     - 0.613 and 3.245 ns (0.580 and 3.041)
+     - 0.613 and 3.245 ns (0.580 and 3.041)
+     - at most 0.6 and 3.0 ns, pending
+   * - Clock group and standard-cell power, full load (own)
+     - 6.140 and 17.437 mW
+     - 6.140 and 17.438 mW
+     - at most 9.5 mW (clock)
+   * - Power ratios: armed, one pin, BIST (own)
+     - 8.32, 32.29, 14.06%
+     - 8.32, 32.29, 14.30%
+     - at most 15, 40% (armed, one pin)
+   * - Static drop at full load, ``VDD`` and ``VSS`` (own)
+     - 0.26% and 0.23%
+     - 0.26% and 0.23%
+     - 2% at 1.25 times full load
+   * - Registers; standard cells and their area
+     - 7,666; 44,611 cells, 833,445 um2
+     - 7,667; 44,611 cells, 833,445 um2
+     -
+   * - Routed wire and vias
+     - 2,994,009 um, 360,048
+     - 2,996,891 um, 360,146
+     -
+
+The area by class is the same cell for cell, since the change adds none: logic 232,016 um2, flops 486,896, clock gates 8,729, tree 24,384, balancing 2,332, hold 7,437, window 7,325, repair 51,141, ties 3,796, antenna 1,246 and spares 8,143 (``make area-breakdown``, final database, R8 and S8 alike). The BIST ratio rises because the bench's ``bist`` run of 1.3 is longer (952.8 us where 1.2.1's took 719.6): it also starts the BIST a second time to see ``ERROR`` fall, which lowers the share of the run spent in reset. Setup at slow is 21 ps less on the same worst path, from the BIST controller's ``phase[1]`` to pin 2's gate of sub-channel 3. Its wires are unchanged, but its net behind ``rebuffer6893``, which runs 30 um from the change's new wires in the middle of the die, reads 127.6 fF where it read 122.9 (sign-off's extraction). No other figure moves by more than 5 ps.
+
+Known limits of release 1.3 are those of release 1.2.1 (Known limits below), whose layout it keeps: the clock tree's mean insertion (3.245 ns by the own script, 3.041 ns by sign-off's arrivals) and the skew over the ``CLK`` registers (0.613 ns by the own script, 0.580 ns by sign-off's arrivals) miss the project's targets of 3.0 and 0.6 ns and stand in ``signoff/pending``, and the kit's metal fill lands in the northeast keep-out. The Metal2 fill squares of 1.2.1 that stood too close are gone in 1.3.
 
 Release 1.2.1
 =============
 
-Release 1.2.1 of Barograph-ETG is release 1.2's design and RTL built by a flow that repeats its layout bit for bit. It is commit 2965c90. Its release run is not complete: run R7's whole sign-off run with the release bars had passed every check that had finished (electrical, slack and clocks among them) and was still running DRC, LVS and the gate-level simulation when this note was written. R7 ran ``make -k -j3 signoff`` from an empty build folder, started at commit 3c4538c, with 2965c90, which differs from it only in ``flow/fill.py``, checked out before its closing stage. Run S6 built 2965c90 alone from an empty build folder in another clone with another environment, and its final DEF and GDS equal R7's (runs, A layout that rebuilds, Runs R7 and S6); its sign-off run was also still running.
+Release 1.2.1 of Barograph-ETG is release 1.2's design and RTL built by a flow that repeats its layout bit for bit. It is commit 2965c90, and its release run is run R8: ``make -k -j3 signoff`` from an empty build folder in a fresh clone at that commit. The release is signed off: R8's whole sign-off run with the release bars ends SIGNOFF PASS for ``barograph`` with 29 checks passing, and every own check of the make passed (runs, Whole sign-off run, Run R8). R8's make stopped once, in the seal-ring step, when another KLayout run on the machine removed the kit's temporary file under it; the same make, started again in the same folder with a temporary folder of its own, found every stage up to date and went on from there (runs, A layout that rebuilds, Runs R8 and R9). Run R9 built the same commit in another clone by one make from start to end, which ended with status 0 and SIGNOFF PASS with the release bars and 29 checks; its final database and DEF are R8's, and so is every figure below. ``lock`` was not applicable in R8, whose clone had no lock folder beside it; ``signoff run --only lock`` in a clone of 2965c90 beside the lock passed (2 of 2).
+
+R8's final database and DEF equal those of runs R7 and S6, built at the same commit on an earlier machine, of run R9 and of the base builds of runs S7 and S8: six builds in six folders, on two machines, give one layout, and R8 and R9 give one GDS by an XOR on every layer. R7's and S6's own sign-off runs went with their machine before they ended.
 
 It replaces release 1.2 as the layout whose base layers later fixes keep, because it rebuilds from committed files: release 1.2's layout (run S3) cannot, since the flow ordered the tree stage's gates by their memory addresses and two builds of one commit parted there (runs, A layout that rebuilds). The checksums of release 1.2.1's final database and DEF are in ``flow/base.txt``:
 
@@ -30,14 +118,14 @@ Against release 1.2:
 
 The release commits stand on a branch of their own from a5f8bea, because main had taken release 1.3's RTL by then, and main carries the same flow.
 
-Against release 1.2 (run S3), release 1.2.1 (run R7, the same layout as S6) reads, at slow and by the own scripts unless a figure names sign-off:
+Against release 1.2 (run S3), release 1.2.1 (run R8, the same layout as R7 and S6) reads, at slow and by the own scripts unless a figure names sign-off:
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - S3 (1.2)
-     - R7 (1.2.1)
+     - R8 (1.2.1)
      - Target
    * - Tree buffers and area
      - 1,566, 24,384 um2
@@ -67,9 +155,17 @@ Against release 1.2 (run S3), release 1.2.1 (run R7, the same layout as S6) read
      - 8.27, 32.28, 13.98%
      - 8.32, 32.29, 14.06%
      - at most 15, 40% (armed, one pin)
-   * - Setup, func, slow / typical / fast (sign-off)
+   * - Setup, func and bist, slow / typical / fast (sign-off)
      - +0.359 / +2.517 / +2.981 ns
      - +0.221 / +2.536 / +2.994 ns
+     - 0 ns
+   * - Setup, capture, slow / typical / fast (sign-off)
+     - +0.359 / +2.620 / +3.525 ns
+     - +0.221 / +2.679 / +3.564 ns
+     - 0 ns
+   * - Setup, shift, slow (sign-off)
+     - +16.562 ns
+     - +16.769 ns
      - 0 ns
    * - Hold, every mode, slow / typical / fast (sign-off)
      - +0.145 / +0.082 / +0.035 ns
@@ -77,7 +173,7 @@ Against release 1.2 (run S3), release 1.2.1 (run R7, the same layout as S6) read
      - 0 ns
    * - Port-register skew, func and capture, slow (sign-off)
      - 0.197 and 0.452 ns
-     - passes (sign-off's clocks check, 26 of 26)
+     - 0.214 and 0.447 ns
      - at most 0.5 ns
    * - Event output registers against their forwarded-clock gate, slow
      - -0.110 to +0.168 ns
@@ -92,8 +188,9 @@ Against release 1.2 (run S3), release 1.2.1 (run R7, the same layout as S6) read
 Known limits
 ------------
 
-* The clock tree's mean insertion at slow misses the project's target of 3.0 ns, as in release 1.2 (3.245 ns by the own clock-arrival script and 3.041 ns by sign-off in run R7, against 3.0 ns). The row in ``signoff/pending`` gives the cause.
-* Our own Metal2 fill squares can stand 0.3 um apart where two parts of a tile's free area meet (11 markers of the kit's extra rule ``M2Fil.b`` on S5's layout in trial T29). The release run does not run the kit's extra rules above 10,000 cells (runs, A layout that rebuilds, Trial T29).
+* The clock tree's mean insertion at slow misses the project's target of 3.0 ns, as in release 1.2 (3.245 ns by the own clock-arrival script and 3.041 ns by sign-off's arrivals in run R8, against 3.0 ns). The row in ``signoff/pending`` gives the cause.
+* The skew over the ``CLK`` registers at slow is 0.613 ns by the own clock-arrival script, against the project's target of 0.6 ns (0.580 ns by sign-off's arrivals; S3 read 0.588 and 0.554). The tree is release 1.2's, and the gate rows that the tree stage now sets in name order legalize a little otherwise; the latest register, pin 1's ``g_sram[1].rdata[8]``, is clocked at 3.555 ns. No sign-off check judges it, and no attempt has been made on it, since any attempt changes the base layers; it stands in ``signoff/pending``.
+* Our own Metal2 fill squares can stand 0.3 um apart where two parts of a tile's free area meet (11 markers of the kit's extra rule ``M2Fil.b`` on S5's layout in trial T29, and 11 pairs in R8's GDS). The release run does not run the kit's extra rules above 10,000 cells (runs, A layout that rebuilds, Trial T29). Release 1.3 puts the squares on one grid, and sign-off's DRC with the extra rules found nothing on that fill (trial T31).
 * The kit's metal fill lands in the northeast keep-out (integration notes, Keep-out for the monitor).
 * The global route database of one of three builds of a5f8bea differed from the others in 976 bytes, with equal DEF and route guides and an equal routed database after it. It was not traced.
 

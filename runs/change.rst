@@ -105,7 +105,83 @@ On the result, the scan shift passed through every chain with chain 3 at 1,917 f
 
 with ``frozen`` started from release 1.2.1's final database (base layers, pins, pin order, outline and the top metals kept). ``rtl`` and ``gatesim`` were run on T25's c7 and c8 and not again here.
 
-Run S7: release 1.3
+Run S7: the first release run of 1.3
+------------------------------------
+
+S7 was ``make -k -j3 signoff`` from an empty build folder at commit f8b1221, whose ``flow/base.txt`` names release 1.2.1. Its first start, beside the release runs of 1.2.1, went with the machine that ran them. It was started again on the new machine at commit ca88f9e, which differs from f8b1221 only in records and ``signoff/pending``, in a fresh clone (``/var/tmp/barograph/clones/s7``, build folder ``/var/cache/barograph/s7/build``, a bare environment with a 40-byte variable). It built 1.2.1 again at commit 2965c90 in ``build/base``, and the checksums held::
+
+    cd build/base/build/flow/final && sha256sum -c .../build/flow/base.sha256
+    barograph_chip.odb: OK
+    barograph_chip.def: OK
+
+The change stage then took the 17 spares of trial T30 and routed the same 41 nets again::
+
+    CHANGE scan chain 3: 1916 flops in the base, 1917 now, 1894 links from bit 17 to its tail
+    CHANGE antennas: 0 violations
+    CHANGE 17 spare cells, 41 nets routed again, bit 17 clocked from clknet_273 (7 loads)
+    CHANGE scan link: spare_38_flop after u_core.u_chip_regs.error_enable\[16\]$_DFF_PN1_, ahead of hold7220
+
+and the whole sign-off run with the release bars gave::
+
+    PASS  equiv        6 of 6 items passed, 416 s
+    PASS  frozen       8 of 8 items passed, 424 s
+    PASS  gatesim      24 of 24 items passed, 750 s
+    PASS  rtl          6 of 6 items passed, 1142 s
+    PASS  lvs          24 of 24 items passed, 1885 s
+    PASS  drc          3 of 3 items passed, 2339 s
+    SIGNOFF PASS barograph: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+``frozen`` counted 0 cells added, removed, resized and moved and 52 nets routed again (the stage's 41 and 11 whose wires detailed routing moved), with no change on the base layers, pins, pin order, outline or top metals. ``lock`` reads a lock folder beside the clone, which this clone did not have.
+
+S7 is not the release, because one own check started to build the whole flow again. The check of the SRAM enables on the final netlist calls make again with other goals, and that make did not see the change mode, which follows the goals of the make that is called: it found no stage database in the change's own build folder and began to build them all, from floorplan on. It had rebuilt floorplan to global route in 28 minutes, and was routing, when it was stopped; S7's final database was not written again (its time stayed at 09:45). The make ended with status 2 on that check alone. Make now exports the mode to every make that it calls (commit 4e506b4). With it, ``make -n`` of the same check in a clone beside S7's build folder plans no stage from floorplan to the closing stage, where without it it plans them all.
+
+The layer difference between the base's GDS and S7's (``make layer-diff``, ``scripts/gds_layer_diff.py``)::
+
+    GDS_DIFF 8/0 Metal1 drawing 10 shapes differ
+    GDS_DIFF 10/0 Metal2 drawing 1807 shapes differ
+    GDS_DIFF 10/22 Metal2 fill 8891 shapes differ
+    GDS_DIFF 19/0 Via1 drawing 108 shapes differ
+    GDS_DIFF 29/0 Via2 drawing 262 shapes differ
+    GDS_DIFF 30/0 Metal3 drawing 639 shapes differ
+    GDS_DIFF 30/22 Metal3 fill 129 shapes differ
+    GDS_DIFF 49/0 Via3 drawing 61 shapes differ
+    GDS_DIFF 50/0 Metal4 drawing 139 shapes differ
+    GDS_DIFF 50/22 Metal4 fill 23 shapes differ
+    GDS_DIFF 66/0 Via4 drawing 18 shapes differ
+    GDS_DIFF 67/0 Metal5 drawing 29 shapes differ
+    GDS_DIFF 67/22 Metal5 fill 3 shapes differ
+    GDS_DIFF PASS 13 layers differ, all metal or via
+
+Run S8: release 1.3
 -------------------
 
-S7 is ``make -k -j3 signoff`` from an empty build folder at commit f8b1221, whose ``flow/base.txt`` names release 1.2.1. It builds 1.2.1 again at commit 2965c90 in ``build/base`` (its fourth build, in a fourth folder), checks the checksums, makes the change, fills the GDS, writes the views and signs off with ``--record`` and ``--release``. It started at 06:55 at low priority beside the release runs of 1.2.1 and had not finished when this record was written, so there is no verdict for release 1.3 yet. An earlier start of the same make on the base a5f8bea reproduced the base's databases through the window stage (placement 55928ac8, window stage 779a1b34) before it was stopped when a5f8bea failed sign-off.
+S8 is ``make -k -j3 signoff`` from an empty build folder at commit 4e506b4, in a fresh clone beside the lock folder (``/work/s8``, build folder ``/var/cache/barograph/s8/build``). It differs from S7's commit in the make's export of the change mode, in a temporary folder of its own for each KLayout step and in one grid for Metal2's own fill (runs, A layout that rebuilds, Trials T31 and T32). The base, built at 2965c90 in ``build/base``, matched its checksums::
+
+    barograph_chip.odb: OK
+    barograph_chip.def: OK
+
+The change stage read as in S7 and trial T30::
+
+    CHANGE scan chain 3: 1916 flops in the base, 1917 now, 1894 links from bit 17 to its tail
+    CHANGE antennas: 0 violations
+    CHANGE 17 spare cells, 41 nets routed again, bit 17 clocked from clknet_273 (7 loads)
+    CHANGE scan link: spare_38_flop after u_core.u_chip_regs.error_enable\[16\]$_DFF_PN1_, ahead of hold7220
+
+Sign-off's ``frozen`` check, started from the base's final database, counted cells added 0, cells removed 0, cells resized 0, cells moved 0, nets rerouted 52, with no change on the base layers, pins, pin order, outline or top metals. The whole run with the release bars ended SIGNOFF PASS with 31 checks (runs, Whole sign-off run, Run S8), and the make ended with status 0. The layers that differ between release 1.2.1's GDS and S8's (``make layer-diff``)::
+
+    GDS_DIFF 8/0 Metal1 drawing 10 shapes differ
+    GDS_DIFF 10/0 Metal2 drawing 1785 shapes differ
+    GDS_DIFF 10/22 Metal2 fill 381215 shapes differ
+    GDS_DIFF 19/0 Via1 drawing 108 shapes differ
+    GDS_DIFF 29/0 Via2 drawing 262 shapes differ
+    GDS_DIFF 30/0 Metal3 drawing 639 shapes differ
+    GDS_DIFF 30/22 Metal3 fill 129 shapes differ
+    GDS_DIFF 49/0 Via3 drawing 61 shapes differ
+    GDS_DIFF 50/0 Metal4 drawing 139 shapes differ
+    GDS_DIFF 50/22 Metal4 fill 23 shapes differ
+    GDS_DIFF 66/0 Via4 drawing 18 shapes differ
+    GDS_DIFF 67/0 Metal5 drawing 29 shapes differ
+    GDS_DIFF 67/22 Metal5 fill 3 shapes differ
+    GDS_DIFF PASS 13 layers differ, all metal or via
+
+Metal2's fill differs in many more shapes than in S7, since every own Metal2 square now stands on one grid. No front-end layer, no top metal and no other layer differs. S8's changed database equals S7's (sha256 dad7462a), yet KLayout's XOR counts 1,785 differing Metal2 drawing shapes here and 1,807 in S7; the count is of the XOR's polygons, and the cause of the difference was not traced.

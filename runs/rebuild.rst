@@ -241,3 +241,49 @@ and the two builds are one layout::
     COMPARE PASS the two builds are identical
 
 Their final databases have the sha256 af04f07bf04a72be49d2360abbb1151b12d484a0e4e9f2a1c436d2618ee15918 and their DEF 2fc249b08ea94c2e5fdc8d0ad45b29a4eb4832fe72dccc8f4ad7b0fc19e8245f, which ``flow/base.txt`` records. Their own Metal2 fill brought the worst 800 um window from 24.9% to 29.9%.
+
+Neither sign-off run ended: the machine that ran R7 and S6 was replaced while their DRC, LVS and gate simulation were running, and their build folders went with it. Every check of R7's whole run that had finished by then passed (runs, Whole sign-off run, Run R7). The release run of 1.2.1 is therefore run R8, on the new machine.
+
+Runs R8 and R9: release 1.2.1 on a new machine
+----------------------------------------------
+
+R8 is ``make -k -j3 signoff`` from an empty build folder in a fresh clone at commit 2965c90 (``/var/tmp/barograph/clones/r8``, build folder ``/var/cache/barograph/r8/build``), started at 08:09 beside run S7, which built the same commit as its base. The new machine has the same tool versions (OpenROAD 26Q2, Yosys 0.69, KLayout 0.30.8, signoff 1.6d). Every stage database of R8 equals S7's base, stage by stage (placement 55928ac8, tree 779a1b34, global route f0498fb4 by md5), and R8's final database and DEF have the checksums that ``flow/base.txt`` records from R7 and S6::
+
+    af04f07bf04a72be49d2360abbb1151b12d484a0e4e9f2a1c436d2618ee15918  barograph_chip.odb
+    2fc249b08ea94c2e5fdc8d0ad45b29a4eb4832fe72dccc8f4ad7b0fc19e8245f  barograph_chip.def
+
+Commit 2965c90 has thus given one final database in six builds, in six folders, on two machines: R7, S6, R8, R9, and the base builds of runs S7 and S8.
+
+R8's make stopped once. Its seal-ring step failed while S7's ran at the same moment::
+
+    ERROR: .../sg13g2_pycell_lib/__init__.py:244: FileNotFoundError: [Errno 2] No such file or directory: '/tmp/via_stack_code_pre.py'
+    ERROR: RuntimeError: Could not find the 'SG13_dev' PCell library in the current KLayout environment.
+    make: *** [Makefile:186: build/flow/final/sealring.gds] Error 1
+
+The kit's PCell library, which every KLayout run with the kit's technology loads, writes a file of a fixed name into the temporary folder and removes it again, so two KLayout runs that start together can lose each other's file (trial T32). With ``-k`` the make went on with every target that did not need the GDS and ended with status 2. The same make was then started again in the same folder, with a temporary folder of its own (``TMPDIR``): it found every stage up to date, built the seal ring, the merged and the filled GDS, and ran the sign-off runs and the own checks. Nothing that the first make had built was built again, and no file of the clone changed between the two.
+
+Run R9 is another build of 2965c90 from an empty build folder in another clone (``/var/tmp/barograph/clones/r9``, build folder ``/var/cache/barograph/r9/build``), by one ``make -k -j3 signoff`` with a temporary folder of its own, started at 10:00 and run at low priority from 11:06, to give release 1.2.1 a release run that ran once from start to end. It ended at 12:40 with status 0: SIGNOFF PASS for ``barograph`` with the release bars and 29 checks, and every own check passing. Its final database and DEF have the checksums of ``flow/base.txt``, the sixth build to give them, and every figure of its record run, its clock-arrival, power and area scripts equals R8's. ``scripts/compare_builds.sh`` on R8 and R9 read::
+
+    COMPARE PASS DEF equal, 1047380 lines, sha256 2fc249b08ea94c2e
+    COMPARE PASS GDS equal by XOR on every layer
+    COMPARE PASS the two builds are identical
+
+Trial T32: two KLayout runs at once
+-----------------------------------
+
+Twelve seal-ring runs of the kit's script were started at once, three times, as the flow runs it (``klayout -n sg13g2 -zz -r sealring.py``). With the shared temporary folder 2 of 36 failed, with the errors above or with ``FileNotFoundError`` on a module of the kit's PCell library; with a temporary folder of each run's own (``TMPDIR=$(mktemp -d)``) none of 36 failed. Every KLayout step of the flow now gets a folder of its own (commit 900f077). Release 1.2.1 keeps its flow, and its builds give a private ``TMPDIR`` in their environment where two run side by side.
+
+Trial T31: one grid for the Metal2 fill
+---------------------------------------
+
+R8's filled GDS holds the 11 pairs of our own Metal2 squares that stand 0.3 um apart (trial T29), where two parts of a tile's free area meet and each part had a grid of its own origin. The fill step ran again on R8's merged GDS with one grid for every Metal2 square, stepped from the core's corner (``/var/cache/barograph/t31``)::
+
+    density Metal2 worst 800 um window 24.9% at (1200, 400) um before our Metal2 fill
+    density Metal2 worst 800 um window 27.6% at (1200, 400) um with our Metal2 fill
+
+A KLayout space check of the merged filler layers at the rule's 0.42 um, a trial script that is not part of the flow, found 11 pairs on Metal2 in R8's GDS, at the places that T29's extra rules gave, and none in T31's, and none on Metal1 in either. The worst window stays over the deck's 25% with less margin than the 29.9% of separate grids. The flow takes one grid for Metal2 (commit e739183), and releases from then on carry it; release 1.2.1 keeps its fill. Sign-off's DRC without the release bars, which runs the kit's extra rules as well, then ran on T31's GDS (``signoff run signoff/barograph.toml -D final=... --only drc``)::
+
+    PASS  drc          3 of 3 items passed, 3543 s
+            note: not counted: 914 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, Pad.fR_M3, Pad.fR_M4, Pad.fR_M5, Pad.fR_TM1, Pad.fR_TM2)
+
+with 863 KLayout rules and the density rules run, where a release run takes 591. M2Fil.b and every other extra rule found nothing.

@@ -359,7 +359,7 @@ Runs
      - 0 in the release deck
      -
    * - R7, ``make -k -j3 signoff`` from an empty build folder at commit 3c4538c, with 2965c90 (``flow/fill.py`` alone differs) checked out before the closing stage (rebuild.rst, signoff.rst)
-     - sealed, filled GDS; the whole sign-off run with the release bars was still running at the time of this record (every check finished so far passed)
+     - sealed, filled GDS; the whole sign-off run with the release bars did not end, since the machine was replaced during DRC, LVS and gate simulation (every check that had finished passed)
      - +0.221
      - 0
      - +0.049
@@ -367,7 +367,7 @@ Runs
      - 0 router violations; DRC and LVS not finished
      - 0.833
    * - S6, release 1.2.1: ``make -j3 gds`` and then ``make -k -j3 signoff`` from an empty build folder at commit 2965c90, in a third clone with a bare environment (rebuild.rst)
-     - sealed, filled GDS; final DEF and GDS equal to R7's; its sign-off run was still running at the time of this record
+     - sealed, filled GDS; final DEF and GDS equal to R7's; its sign-off run did not end, since the machine was replaced
      - +0.221
      - 0
      - +0.049
@@ -383,3 +383,53 @@ Runs
      -
      -
      -
+   * - R8, release 1.2.1: ``make -k -j3 signoff`` from an empty build folder at commit 2965c90 on a new machine, started again in the same folder after the seal ring failed beside S7's (rebuild.rst, signoff.rst)
+     - SIGNOFF PASS with the release bars, 29 checks, every own check passing; final database and DEF equal to R7's, S6's and S7's base
+     - +0.221
+     - 0
+     - +0.049
+     - 0
+     - 0
+     - 0.833
+   * - trial T32, twelve seal-ring runs at once, three times, with one temporary folder and with one for each (rebuild.rst)
+     - seal ring
+     - 2 of 36 failed with the shared folder, none of 36 with their own
+     -
+     -
+     -
+     -
+     -
+     -
+   * - trial T31, the fill step with one Metal2 grid on R8's merged GDS (rebuild.rst)
+     - filled GDS
+     - Metal2 worst window 27.6%; no filler pair under 0.42 um (R8's GDS: 11 on Metal2); sign-off's DRC without the release bars: PASS, 863 rules with the extra ones, no marker
+     -
+     -
+     -
+     -
+     -
+     -
+   * - S7, ``make -k -j3 signoff`` from an empty build folder at commit ca88f9e: base 2965c90, change and sign-off (change.rst, signoff.rst)
+     - SIGNOFF PASS with the release bars, 30 checks, frozen among them; the SRAM enable check on the final netlist began to build the flow again and was stopped
+     - +0.199
+     - 0
+     - +0.049
+     - 0
+     - 0
+     - 0.833
+   * - R9, a third build of 2965c90 by one ``make -k -j3 signoff`` from an empty build folder (rebuild.rst)
+     - SIGNOFF PASS with the release bars, 29 checks; make status 0; final database and DEF equal to R8's
+     - +0.221
+     - 0
+     - +0.049
+     - 0
+     - 0
+     - 0.833
+   * - S8, release 1.3: ``make -k -j3 signoff`` from an empty build folder at commit 4e506b4 (change.rst, signoff.rst)
+     - SIGNOFF PASS with the release bars, 31 checks, frozen among them; make status 0; base checksums held
+     - +0.199
+     - 0
+     - +0.049
+     - 0
+     - 0
+     - 0.833

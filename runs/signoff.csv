@@ -14,8 +14,8 @@ barograph,max_delays_ns,30
 barograph,multicycles,3
 barograph,period_ns,10
 barograph,power_mw,107.111
-barograph,setup_slack_ns,0.220808
+barograph,setup_slack_ns,0.199468
 barograph,start_latency_spread_cycles,0
-barograph,synth_cells,37246
-barograph,timed_endpoints,95954
-barograph,wire_length_um,2.99401e+06
+barograph,synth_cells,37205
+barograph,timed_endpoints,95966
+barograph,wire_length_um,2.99689e+06

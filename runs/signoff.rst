@@ -1,10 +1,105 @@
 Whole sign-off run
 ==================
 
-Run R7, release 1.2.1's sign-off
---------------------------------
+Run S8, release 1.3
+-------------------
 
-R7's whole sign-off run with the release bars (``build/flow/signoff_full`` in ``/work/rel121s``) had not finished when this record was written. Every check that had finished passed: lock, design, size, bench, structure, placement, antenna, coverage, crossings, equiv, grid, macros, parasitics, electrical (37 of 37), corners, slack (84 of 84), exceptions, clocks (26 of 26), constrained, sdc, power, routing, ir, rtl and mutants. Setup at slow is +0.221 ns in func, bist and capture and hold at fast +0.049 ns (record run), and sign-off's arrivals give a ``CLK`` register skew of 0.580 ns and a mean insertion of 3.041 ns.
+S8 built commit 4e506b4 by ``make -k -j3 signoff`` from an empty build folder in a fresh clone beside the lock folder, base and change included (runs, A metal-only change, Run S8). The record run wrote runs/signoff.csv, and the whole run with the release bars (``build/flow/signoff_full``, DRC the longest at 1,369 s) gave, by its report::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 1 s
+    PASS  size         2 of 2 items passed, 7 s
+    PASS  structure    7 of 7 items passed, 22 s
+    PASS  bench        16 of 16 items passed, 23 s
+    PASS  antenna      1 of 1 items passed, 51 s
+    PASS  placement    3 of 3 items passed, 52 s
+    PASS  crossings    13 of 13 items passed, 90 s
+    PASS  macros       7 of 7 items passed, 99 s
+    PASS  grid         11 of 11 items passed, 101 s
+    PASS  parasitics   3 of 3 items passed, 125 s
+    PASS  coverage     3 of 3 items passed, 128 s
+    PASS  electrical   37 of 37 items passed, 128 s
+    PASS  corners      18 of 18 items passed, 142 s
+    PASS  slack        84 of 84 items passed, 145 s
+    PASS  frozen       8 of 8 items passed, 169 s
+    PASS  equiv        6 of 6 items passed, 190 s
+    PASS  exceptions   3 of 3 items passed, 249 s
+    PASS  clocks       26 of 26 items passed, 250 s
+    PASS  constrained  33 of 33 items passed, 251 s
+    PASS  sdc          39 of 39 items passed, 251 s
+    PASS  gatesim      24 of 24 items passed, 284 s
+    PASS  power        4 of 4 items passed, 376 s
+    PASS  routing      6 of 6 items passed, 415 s
+    PASS  ir           2 of 2 items passed, 478 s
+    PASS  rtl          6 of 6 items passed, 525 s
+    PASS  mutants      2 of 2 items passed, 695 s
+    PASS  lvs          24 of 24 items passed, 1161 s
+    PASS  drc          3 of 3 items passed, 1369 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS barograph: 31 passed; not applicable: rebuilt, levels, faults
+
+The make ended with status 0.
+
+Run S7, the first release run of 1.3
+------------------------------------
+
+S7 built commit ca88f9e by ``make -k -j3 signoff`` from an empty build folder, base and change included, and its whole run with the release bars gave SIGNOFF PASS for ``barograph`` with 30 checks, ``frozen`` among them (runs, A metal-only change, Run S7). One own check started to build the flow again in S7's folder and was stopped, so S7 is not the release.
+
+Run R8, release 1.2.1
+---------------------
+
+R8 built commit 2965c90 by ``make -k -j3 signoff`` from an empty build folder, in two makes in one folder (runs, A layout that rebuilds, Runs R8 and R9). The record run (``build/flow/signoff_full_record``) wrote the clone's runs/signoff.csv, and the whole run with the release bars (``build/flow/signoff_full``, 32 minutes, DRC the longest at 1,919 s) gave::
+
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 19 s
+    PASS  structure    7 of 7 items passed, 44 s
+    PASS  bench        16 of 16 items passed, 50 s
+    PASS  placement    3 of 3 items passed, 65 s
+    PASS  antenna      1 of 1 items passed, 93 s
+    PASS  grid         11 of 11 items passed, 127 s
+    PASS  coverage     3 of 3 items passed, 140 s
+    PASS  crossings    13 of 13 items passed, 165 s
+    PASS  equiv        6 of 6 items passed, 200 s
+    PASS  macros       7 of 7 items passed, 329 s
+    PASS  ir           2 of 2 items passed, 432 s
+    PASS  parasitics   3 of 3 items passed, 450 s
+    PASS  electrical   37 of 37 items passed, 450 s
+    PASS  routing      6 of 6 items passed, 522 s
+    PASS  corners      18 of 18 items passed, 533 s
+    PASS  slack        84 of 84 items passed, 558 s
+    PASS  exceptions   3 of 3 items passed, 694 s
+    PASS  constrained  33 of 33 items passed, 696 s
+    PASS  clocks       26 of 26 items passed, 697 s
+    PASS  sdc          39 of 39 items passed, 697 s
+    PASS  gatesim      24 of 24 items passed, 707 s
+    PASS  power        4 of 4 items passed, 733 s
+    PASS  rtl          6 of 6 items passed, 1013 s
+    PASS  mutants      2 of 2 items passed, 1187 s
+    PASS  lvs          24 of 24 items passed, 1492 s
+    PASS  drc          3 of 3 items passed, 1919 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS barograph: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+Every own check of the make passed, and the make ended with status 0. ``lock`` compares the locked files with a lock folder beside the clone, which R8's clone did not have; in a clone of 2965c90 beside it, ``signoff run --only lock`` passed 2 of 2. Its worst items::
+
+    setup/func/slow_1p08V_125C: 0.22081 ns (at least 0), u_core.u_mbist_ctrl.phase[1]$_DFFE_PN0P_/Q to u_core.g_pin[2].u_pin/g_subch[3].u_subch_gate.u_gate/GATE
+    hold/func/fast_1p32V_m40C: 0.048842 ns (at least 0), u_core.g_pin[0].u_pin/g_sram[0].u_sram.a_din[8]$_DFF_PN0_/Q to u_core.g_pin[0].u_pin/g_sram[0].u_sram.u_macro/A_DIN[8]
+    port_skew/func/slow_1p08V_125C/CLK: 0.21414 ns (at most 0.5), u_core.g_pin[3].u_pin/fine[1]$_DFF_PN0_/CLK at 2.827, mean 3.041; 0 of 39 port registers over
+    port_skew/capture/slow_1p08V_125C/CLK: 0.44695 ns (at most 0.5), u_core.u_spi_slave.shift[0]$_DFF_PN0_/CLK at 2.59, mean 3.037; 0 of 45 port registers over
+    slew/func/typ_1p20V_25C: 118.77 ps (at most 150), u_core.g_pin[3].u_pin/g_subch[0].u_accum.running_time[16]$_DFF_PN0_/CLK; 0 of 7668 pins over
+    drop/VDD: 0.25883 % (at most 1.6), 3.11 mV at clkbuf_48 (1358.36, 963.447)
+    drop/VSS: 0.23625 % (at most 1.6), 2.83 mV at clkbuf_157 (929.164, 1519.18)
+
+Sign-off's own arrivals at the ``CLK`` registers (the ``sink`` lines of ``timing/func/slow_1p08V_125C/sta.tsv``, 7,572 registers) run from 2.756 to 3.336 ns, a skew of 0.580 ns and a mean of 3.041 ns. Its ``clock_skew_ns`` figure, 0.776 ns, takes in the SRAM clock pins, which lead on purpose.
+
+Run R9 built 2965c90 again by one uninterrupted make in another clone; its whole run with the release bars gave SIGNOFF PASS for ``barograph`` with the same 29 checks (DRC 1,724 s, LVS 24 of 24) and the same worst items, and its make ended with status 0.
+
+Run R7, the first release run of 1.2.1
+--------------------------------------
+
+R7's whole sign-off run with the release bars (``build/flow/signoff_full`` in ``/work/rel121s``) did not end: its machine was replaced while DRC, LVS and the gate-level simulation were running. Every check that had finished passed: lock, design, size, bench, structure, placement, antenna, coverage, crossings, equiv, grid, macros, parasitics, electrical (37 of 37), corners, slack (84 of 84), exceptions, clocks (26 of 26), constrained, sdc, power, routing, ir, rtl and mutants. Its layout is R8's.
 
 Run S5, the first release run of 1.2.1
 --------------------------------------

@@ -4,21 +4,21 @@ Barograph-ETG is a four-pin event timing generator for tester channel cards. Eac
 
 ![Barograph-ETG after routing: pad ring, two SRAM rows, pin bands and the empty northeast keep-out](runs/barograph_routed.png)
 
-The routed chip of run R7, release 1.2.1, without the supply straps and top metals (runs, A layout that rebuilds).
+The routed chip of release 1.3 (the final database of run S7, which equals run S8's), without the supply straps and top metals; its spare cells are in the integration notes (Spare cells) and in runs/spare_groups.png.
 
 The specification is in `doc/`: the design (Barograph-ETG specification), the ports and registers (Barograph-ETG interface), integration notes for the card with the pad order and the spare-cell groups, the review table and the release note. Run records are in `runs/`.
 
 ## Status
 
-Release 1.2.1 is not signed off yet: its sign-off runs were still running when this landed. Run R7 built it from an empty build folder in a fresh clone with `make -k -j3 signoff`, started at commit 3c4538c, with commit 2965c90 (`flow/fill.py` alone differs) checked out before its closing stage, and run S6 built 2965c90 alone from an empty build folder in a third clone, with `make -j3 gds` and then `make -k -j3 signoff` in the same folder, whose sign-off run was still running when this landed. Release 1.2.1 is release 1.2's design and RTL with a flow that rebuilds bit for bit: S6 and run R7, a second build of the same files in another clone, give the same final DEF and the same GDS by an XOR on every layer, and so did two builds of the earlier commit a5f8bea in different folders and environments (runs R5 and R6). The flow had ordered the clock tree stage's gates by their memory addresses, which is what parted two builds of release 1.2 (runs, A layout that rebuilds). The checksums of release 1.2.1's final database and DEF are in `flow/base.txt`, and it replaces release 1.2 (run S3, commit c85c760) as the layout whose base layers a metal-only fix keeps.
+Release 1.3 is signed off. It is commit 4e506b4: release 1.2.1 with bit 17 of `ERROR_ENABLE` (BIST fail), which puts a memory fault on `ERROR` (Barograph-ETG interface, Registers), made in metal on 17 spare cells. Run S8 built it by one `make -k -j3 signoff` from an empty build folder: the make built release 1.2.1 again at its commit, checked its final database and DEF against `flow/base.txt`, made the change (`flow/change.tcl`), and signed off with `--record` and `--release`: SIGNOFF PASS for `barograph` with 31 checks, `frozen` among them with 0 cells added, removed, resized or moved and the base layers, pins, pin order and outline kept, and every own check passing (runs, Whole sign-off run, Run S8). Only Metal1, Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4, Metal5 differ from release 1.2.1's GDS (`make layer-diff`). Firmware that wants the fault on `ERROR` writes `ERROR_ENABLE` with bit 17 set (0x0003FFFF keeps every flag enabled). Its figures against release 1.2.1 are in the release note (Release 1.3).
 
-Release 1.3, a metal-only change of release 1.2.1, is not signed off yet. It adds bit 17 of `ERROR_ENABLE` (BIST fail), which puts a memory fault on `ERROR` (Barograph-ETG interface, Registers), on 17 spare cells, and `make signoff` at main builds release 1.2.1 again at its commit, checks its checksums and makes the change (`flow/change.tcl`). The change stage ran on release 1.2.1's final database in trial T30 (no DRC or antenna violation, scan shift through every chain, and sign-off's equiv, antenna and frozen checks passing), but the release run of 1.3 has not finished (runs, A metal-only change).
+Release 1.2.1 is signed off. It is commit 2965c90, release 1.2's design and RTL with a flow that rebuilds bit for bit, and run R8 built it by `make -k -j3 signoff` from an empty build folder (one make that stopped at the seal ring, when another KLayout run removed the kit's temporary file, and went on in the same folder): SIGNOFF PASS for `barograph` with the release bars and 29 checks, and every own check passing (runs, Whole sign-off run, Run R8). Run R9 built it again by one uninterrupted make in another clone with the same verdict and figures. Six builds of 2965c90 in six folders on two machines gave one final database and DEF, whose checksums are in `flow/base.txt` (runs R7, S6, R8 and R9, and the base builds of runs S7 and S8); R7 and S6, and R8 and R9, also gave one GDS by an XOR on every layer (`scripts/compare_builds.sh`). The flow had ordered the clock tree stage's gates by their memory addresses, which is what parted two builds of release 1.2 (runs, A layout that rebuilds). Release 1.2.1 replaces release 1.2 (run S3, commit c85c760) as the layout whose base layers a metal-only fix keeps.
 
-The clock tree of releases 1.2 and 1.2.1 meets its targets except the mean insertion at slow (3.245 ns by the own clock-arrival script and 3.041 ns by sign-off in run R7, against 3.0 ns), which stands in `signoff/pending` with its cause (runs, Clock tree to a plan, Mean insertion). In release 1.2.1 the `CLK` register skew at slow is 0.613 ns by the own script against 0.6 (0.580 ns by sign-off, S3 0.588 and 0.554), which stands in `signoff/pending` too. A fourth tree design (run S4, commit c15bb1b) met it and missed the `CLK` register skew, so main keeps S3's tree.
+The clock tree of releases 1.2 and 1.2.1 meets its targets except the mean insertion at slow (3.245 ns by the own clock-arrival script and 3.041 ns by sign-off's arrivals in runs R8 and S8, against 3.0 ns), which stands in `signoff/pending` with its cause (runs, Clock tree to a plan, Mean insertion). In releases 1.2.1 and 1.3 the `CLK` register skew at slow is 0.613 ns by the own script against 0.6 (0.580 ns by sign-off's arrivals, S3 0.588 and 0.554), which stands in `signoff/pending` too. A fourth tree design (run S4, commit c15bb1b) met it and missed the `CLK` register skew, so main keeps S3's tree.
 
 RTL freeze: the RTL was frozen at commit 8b333cf, and that RTL is release 1.2.1's. The freeze was lifted for the BIST fail enable of release 1.3 alone (commit dc846fc) and holds again after it. Flat timing across a hierarchy does not apply, since the chip is one level.
 
-Figures from run S3 (release 1.2) unless a row names another run; release 1.2.1's figures against them are in the release note (Release 1.2.1). Sign-off's own figures come from its whole run in `make signoff` (`build/flow/signoff_full`) and its record run (`build/flow/signoff_full_record`, recorded in runs/signoff.csv), the others from the project's own checks in the same `make signoff`.
+Figures from run S3 (release 1.2) unless a row names another run; release 1.2.1's figures against them, and release 1.3's against 1.2.1's, are in the release note (Releases 1.3 and 1.2.1). Sign-off's own figures come from its whole run in `make signoff` (`build/flow/signoff_full`) and its record run (`build/flow/signoff_full_record`, recorded in runs/signoff.csv), the others from the project's own checks in the same `make signoff`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
