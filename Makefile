@@ -10,14 +10,6 @@ SHELL := /bin/bash
 
 BUILD ?= build
 FLOW_DIR ?= $(BUILD)/flow
-# make signoff builds the release as a change of the base that flow/base.txt
-# names, and reads the base's stage databases; other goals build every stage
-CHANGE ?= $(if $(wildcard flow/base.txt),$(filter signoff change base,$(MAKECMDGOALS)))
-# A recursive make (the SRAM enable check on the netlists) has other goals, so
-# it takes the mode from here: without it, run S7's built every stage again in
-# this folder to reach a final netlist of its own
-export CHANGE
-STAGE_DIR := $(if $(CHANGE),$(BUILD)/base/build/flow,$(FLOW_DIR))
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || echo $(sort $(wildcard rtl/*.sv)))
 RTL_INCLUDE ?= rtl
 YOSYS ?= yosys
@@ -168,7 +160,6 @@ $(ECO_DIR)/6_6_eco.odb: $(FLOW_DIR)/eco.stamp
 # database, judged on its own extraction at every corner and mended by
 # buffers and delay cells, then the final names. This writes the final
 # database, DEF and netlist.
-ifeq ($(CHANGE),)
 $(eval $(call stamp,closing,$(ECO_DIR)/6_6_eco.odb flow/closing.tcl flow/final_names.tcl flow/handoff.tcl $(SDC_FILES) $(COMMON)))
 $(FINAL).odb: $(FLOW_DIR)/closing.stamp
 	for corner in slow typ fast; do \
@@ -180,48 +171,6 @@ $(FINAL).odb: $(FLOW_DIR)/closing.stamp
 	  || { tail -20 $(FLOW_DIR)/logs/6_7_closing.log; exit 1; }
 	$(OPENROAD) flow/final_names.tcl > $(FLOW_DIR)/logs/6_8_names.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/6_8_names.log; exit 1; }
 	@grep -h -E '^(CLOSING|NAMES)' $(FLOW_DIR)/logs/6_[7-8]_*.log
-else
-
-# A metal-only change of the base release: the base is built at its own
-# commit in a folder of its own, must match the checksums recorded for it,
-# and the change stage rewires its spare cells into the final database
-BASE_COMMIT := $(shell sed -n 's/^commit //p' flow/base.txt)
-BASE_DIR := $(BUILD)/base
-BASE_FINAL := $(STAGE_DIR)/final/barograph_chip
-$(BASE_DIR)/source.done: flow/base.txt
-	rm -rf $(BASE_DIR)
-	mkdir -p $(BASE_DIR)
-	git archive $(BASE_COMMIT) | tar -x -C $(BASE_DIR)
-	touch $@
-# The base's make gets none of this make's settings, so that it builds as a
-# clean checkout of its commit would
-BASE_MAKE := env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u FLOW_DIR -u SDC_FILE -u TIMING_DRIVEN -u CHANGE \
-  make -C $(BASE_DIR) BUILD=build
-$(BASE_FINAL).odb: $(BASE_DIR)/source.done
-	$(BASE_MAKE) closing
-$(BASE_FINAL).gds: $(BASE_FINAL).odb
-	$(BASE_MAKE) gds
-$(STAGE_DIR)/2_2_scan.odb $(STAGE_DIR)/3_place.odb $(STAGE_DIR)/4_cts.odb $(STAGE_DIR)/reports/3_place.done \
-  $(STAGE_DIR)/reports/scan_chains.txt: $(BASE_FINAL).odb
-$(FLOW_DIR)/base.checked: $(BASE_FINAL).odb flow/base.txt | $(FLOW_DIR)
-	sed -n 's/^sha256 //p' flow/base.txt > $(FLOW_DIR)/base.sha256
-	cd $(STAGE_DIR)/final && sha256sum -c $(abspath $(FLOW_DIR))/base.sha256
-	touch $@
-
-$(eval $(call stamp,change,$(FLOW_DIR)/base.checked flow/change.tcl $(COMMON)))
-$(FINAL).odb: $(FLOW_DIR)/change.stamp | $(FLOW_DIR)/logs $(FLOW_DIR)/reports $(FLOW_DIR)/synth/barograph_chip.v
-	BASE_ODB=$(BASE_FINAL).odb BASE_CHAINS=$(STAGE_DIR)/reports/scan_chains.txt $(OPENROAD) flow/change.tcl \
-	  > $(FLOW_DIR)/logs/7_change.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/7_change.log; exit 1; }
-	@grep '^CHANGE' $(FLOW_DIR)/logs/7_change.log
-base: $(BASE_FINAL).gds
-change: $(FINAL).odb
-
-# GDS layers that the change touches, by shapes; only metal and via may
-layer-diff: $(BASE_FINAL).gds $(FINAL).gds | $(FLOW_DIR)/reports
-	python3 scripts/gds_layer_diff.py $(BASE_FINAL).gds $(FINAL).gds $(call settings,$$layer_map) \
-	  $(FLOW_DIR)/reports/layer_diff.rst | tee $(FLOW_DIR)/reports/layer_diff.log
-.PHONY: base change layer-diff
-endif
 $(FINAL).v $(FINAL).def: $(FINAL).odb
 eco: $(FINAL).odb
 closing: $(FINAL).odb
@@ -319,8 +268,8 @@ test-scan-shift: $(FINAL).v
 .PHONY: cts grt route eco closing netlist netlist-pg gds lef spef lib sdc views
 
 # Floorplan and scan targets on the placed database
-check-floorplan: $(STAGE_DIR)/reports/3_place.done
-	FLOORPLAN_ODB=$(STAGE_DIR)/2_2_scan.odb PLACED_ODB=$(STAGE_DIR)/3_place.odb \
+check-floorplan: $(FLOW_DIR)/reports/3_place.done
+	FLOORPLAN_ODB=$(FLOW_DIR)/2_2_scan.odb PLACED_ODB=$(FLOW_DIR)/3_place.odb \
 	  $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(FLOW_DIR)/reports/check_floorplan.txt | grep -v '^ok'
 
 # The same check on a damaged copy of the database must fail
@@ -369,7 +318,7 @@ ci: ci-function ci-flow ci-early
 # command on the whole level and the project's own checks. scripts/checks.mk
 # adds its checks to PROJECT_CHECKS. Run it with make -k, so that one failing
 # check does not hide the others.
-PROJECT_CHECKS := check-floorplan scan-shift test-scan-shift $(if $(CHANGE),layer-diff)
+PROJECT_CHECKS := check-floorplan scan-shift test-scan-shift
 -include scripts/checks.mk scripts/bench.mk scripts/bist.mk scripts/handoff.mk scripts/records.mk scripts/spare.mk
 # A release run compares its figures with runs/signoff.csv and may not write
 # it, so the checks that give those figures run first with --record, and the

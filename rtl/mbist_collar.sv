@@ -5,8 +5,11 @@
 // mismatch sets the sticky fail bit until bist_clear.
 
 module mbist_collar (
+  // rst_n clears the macro pins' registers synchronously and the rest at once
+  // verilator lint_off SYNCASYNCNET
   input  logic        clk,
   input  logic        rst_n,
+  // verilator lint_on SYNCASYNCNET
 
   input  logic        bist_en,
   input  logic        bist_men,
@@ -36,10 +39,13 @@ module mbist_collar (
   logic data_check;
   logic data_expect;
 
-  // Macro BIST pins
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Macro BIST pins. A reset clears the enables at the next edge, and
+  // a_bist_en an edge after the last read or write, so that every enable is
+  // low around its change. The address and pattern keep no reset, so the pins
+  // change only at the macro's clock edges.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
-      a_bist_en <= 1'b0;
+      a_bist_en <= a_bist_en & (a_bist_men | (bist_en & bist_men));
       a_bist_men <= 1'b0;
       a_bist_wen <= 1'b0;
       a_bist_ren <= 1'b0;
@@ -51,11 +57,8 @@ module mbist_collar (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      a_bist_addr <= '0;
-      pattern <= 1'b0;
-    end else if (bist_en) begin
+  always_ff @(posedge clk) begin
+    if (bist_en) begin
       a_bist_addr <= bist_addr;
       pattern <= bist_data;
     end

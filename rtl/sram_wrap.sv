@@ -2,7 +2,9 @@
 // macro's inputs come straight from the request register, and its outputs go
 // straight into the read-data register, so that neither side has logic between
 // the flops and the macro pins. A tag travels with each functional read and
-// leaves with its data three cycles after the request.
+// leaves with its data three cycles after the request. The macro's pins change
+// only at its clock edges, in reset too, and a write reaches the macro a cycle
+// after its request.
 
 module sram_wrap #(
   parameter int TAG_W = 3
@@ -43,39 +45,44 @@ module sram_wrap #(
   logic             macro_read;
   logic [TAG_W-1:0] macro_tag;
   logic             any_read;
+  logic             write_pending;
 
-  // Request register
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      a_men <= 1'b0;
-      a_wen <= 1'b0;
-      a_ren <= 1'b0;
-    end else if (flush) begin
+  // Request register. A reset clears the enables at the next edge instead of
+  // at once, and the address and data keep no reset, because the macro samples
+  // its pins for about a nanosecond around its edge. A write waits a cycle in
+  // write_pending, where a reset drops it: on the edge that a reset reaches,
+  // the request may already be partly cleared.
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      write_pending <= 1'b0;
       a_men <= 1'b0;
       a_wen <= 1'b0;
       a_ren <= 1'b0;
     end else begin
-      a_men <= read | write;
-      a_wen <= write;
-      a_ren <= read;
+      write_pending <= write & ~write_pending;
+      a_men <= write_pending | (read & ~write_pending);
+      a_wen <= write_pending;
+      a_ren <= read & ~write_pending;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if ((read | write) & ~write_pending) begin
+      a_addr <= addr;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write & ~write_pending) begin
+      a_din <= wdata;
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      a_addr <= '0;
       request_tag <= '0;
     end else if (read | write) begin
-      a_addr <= addr;
       request_tag <= tag;
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      a_din <= '0;
-    end else if (write) begin
-      a_din <= wdata;
     end
   end
 
@@ -146,12 +153,17 @@ module sram_wrap #(
     end
   end
 
-  assign busy = a_men | macro_read | rdata_valid;
+  assign busy = write_pending | a_men | macro_read | rdata_valid;
 
   // Macro enable rules
   enable_only_on_access : assert property (
     @(posedge clk) disable iff (!rst_n)
     a_men |-> (a_ren || a_wen)
+  );
+
+  no_request_behind_write : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    write_pending |-> !read && !write
   );
 
   quiet_around_bist_switch : assert property (

@@ -21,6 +21,18 @@ EXEMPT = [
     (r"\.notifier$", "timing-check notifiers, never set here"),
     (r"u_macro\.(.*\.)?(A_DOUT|dr_r)(\[\d+\])?$", "macro read data before the first read"),
     (r"u_sram\.a_dout(\[\d+\])?$", "macro read data before the first read"),
+    (r"(u_sram\.(a_addr|a_din|bist_addr|bist_din)|u_collar\.(a_bist_addr|a_bist_din|pattern)"
+     r"|g_sram\[\d+\]\.(a_bist_addr|a_bist_din))(\[\d+\])?(\$\w+)?(\.Q)?$",
+     "SRAM address and data registers, which keep no reset, before the first access"),
+    (r"u_macro\.(.*\.)?(A_ADDR|A_DIN|A_BIST_ADDR|A_BIST_DIN|ADDR_MUX|DIN_MUX)(\[\d+\])?$",
+     "macro address and data pins before the first access"),
+]
+
+# Signals judged only from the release of RST_N. A reset clears the BIST
+# enable an edge after the other macro enables, so from an unknown start it
+# holds its start value through the first edge.
+LATE = [
+    (r"(a_bist_en(\$\w+)?(\.Q)?|u_macro\.(.*\.)?A_BIST_EN)$", "BIST enable, cleared on the second edge of a reset"),
 ]
 
 
@@ -86,11 +98,15 @@ def rtl_copy(work, patch):
     return files
 
 
-def read_vcd(vcd):
-    """Every signal as scope and name, and the codes of those that were ever unknown."""
+def read_vcd(vcd, late_from_ps):
+    """Every signal as scope and name, the codes of those that were ever
+    unknown, and of those unknown at or after late_from_ps."""
     signals = defaultdict(list)
     scope = []
     unknown = set()
+    value_unknown = {}
+    late_unknown = set()
+    time = 0
     with open(vcd) as handle:
         for line in handle:
             words = line.split()
@@ -103,14 +119,24 @@ def read_vcd(vcd):
                 scope.pop()
             elif word == "$var":
                 signals[words[3]].append((".".join(scope), words[4]))
-            elif word[0] in "bB":
-                if re.search(r"[xXzZ]", word):
-                    unknown.add(words[1])
-            elif word[0] in "xXzZ":
-                unknown.add(word[1:])
+            elif word[0] == "#":
+                new_time = int(word[1:])
+                if time < late_from_ps <= new_time:
+                    late_unknown |= {code for code, state in value_unknown.items() if state}
+                time = new_time
+            elif word[0] in "bB" or word[0] in "xXzZ01":
+                code = words[1] if word[0] in "bB" else word[1:]
+                state = bool(re.search(r"[xXzZ]", word if word[0] in "bB" else word[0]))
+                value_unknown[code] = state
+                if state:
+                    unknown.add(code)
+                    if time >= late_from_ps:
+                        late_unknown.add(code)
+    if time < late_from_ps:
+        late_unknown |= {code for code, state in value_unknown.items() if state}
     if not signals:
         fail(f"no signals in {vcd}")
-    return signals, unknown
+    return signals, unknown, late_unknown
 
 
 def judged_in_netlist(signals):
@@ -176,7 +202,11 @@ def main():
     # until a read loads it, so only what holds state or steers it is judged.
     if not vcd.is_file():
         fail(f"no waveform from {label}")
-    signals, unknown_codes = read_vcd(vcd)
+    release = next((line for line in lines if line.startswith("XPROP reset released at")), None)
+    if release is None:
+        fail(f"no reset release in {log}")
+    release_ps = round(float(release.split()[-2]) * 1000)
+    signals, unknown_codes, late_codes = read_vcd(vcd, release_ps)
     judged = None if args.rtl else judged_in_netlist(signals)
     exempt = Counter()
     unknown = []
@@ -186,7 +216,10 @@ def main():
                 continue
             path = f"{scope}.{name}"
             reason = next((reason for pattern, reason in EXEMPT if re.search(pattern, path)), None)
-            if reason:
+            late = next((reason for pattern, reason in LATE if re.search(pattern, path)), None)
+            if late and code not in late_codes:
+                exempt[f"{late}, known from the release"] += 1
+            elif reason:
                 exempt[reason] += 1
             else:
                 unknown.append(path)

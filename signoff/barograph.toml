@@ -164,12 +164,3 @@ scheme = "other"
 from = ["CS_N"]
 modes = ["shift", "capture"]
 reason = "in the test modes CS_N carries scan data, and TEST_MODE holds the frame reset off"
-
-# Release 1.3 is a metal-only change of release 1.2.1, whose final database
-# make signoff builds again at its own commit in build/base. The cells, their
-# places, the fill cells, pins and outline stay, and so do the wires, vias and
-# fill of the top metals; the change routes on Metal1 to Metal5.
-[frozen]
-start = "build/base/build/flow/final/barograph_chip.odb"
-keep = ["base_layers", "pins", "pin_order", "outline"]
-layers = ["TopMetal1", "TopMetal2", "TopVia1", "TopVia2"]
