@@ -89,7 +89,7 @@ What the card must do
 - Launch ``START`` 2 to 12 ns after the edge of an even cycle and hold it for two cycles. Each part then launches an event at time 0 exactly six cycles after that edge, so the parts of a card line up.
 - Arm the pins over SPI and wait for each to show ARMED in ``STATUS`` before ``START``. A pin that is still ARMING ignores ``START``.
 - Sample each pin's ``CODE`` and ``FINE`` on the rising edge of its edge's forwarded clock (``FCLK_S`` for pins 0 and 1, ``FCLK_N`` for pins 2 and 3). Data is valid from 0.5 ns after one edge to 4.5 ns before the next. The forwarded clocks run whenever ``RST_N`` is high.
-- Keep ``SCLK`` at or below 25 MHz and ``CS_N`` high for at least 40 ns between frames. The first frame may start 40 ns after the release of ``RST_N``.
+- Keep ``SCLK`` at or below 25 MHz, high and low for at least 20 ns each, and ``CS_N`` high for at least 40 ns between frames. The first frame may start 40 ns after the release of ``RST_N``.
 - Hold ``TEST_MODE`` and ``SCAN_EN`` low in functional use.
 - Give the card's drivers in the card's own constraints when timing with the Liberty views. The views are written with an ideal edge on every input and no driving cell, so their clock-to-output delays start at the pad.
 
@@ -246,7 +246,7 @@ A typical sequence for one pin: write the records of each sub-channel into its S
 Memory test
 -----------
 
-The memory BIST is started and read over SPI while all pins are IDLE. It takes about 412 us and leaves every SRAM word at 0, so patterns must be loaded after it.
+The memory BIST is started and read over SPI while all pins are IDLE. It takes about 410 us and leaves every SRAM word at 0, so patterns must be loaded after it.
 
 Test modes
 ----------

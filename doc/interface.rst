@@ -27,7 +27,7 @@ Ports
      - starts every ARMED pin
    * - ``SCLK``
      - in
-     - up to 25 MHz, idle low
+     - up to 25 MHz, high and low for at least 20 ns each, idle low
      - SPI clock
    * - ``CS_N``
      - in
@@ -39,7 +39,7 @@ Ports
      - SPI data in, sampled on the rising edge
    * - ``MISO``
      - out
-     - launched on a rising ``SCLK`` edge and valid 14 ns before the next one
+     - launched on a rising ``SCLK`` edge, changes no earlier than that edge at the pad, and valid 14 ns before the next one
      - SPI data out
    * - ``ERROR``
      - out
@@ -117,7 +117,7 @@ A pin plays at most one event per cycle.
 
 - Two events of one sub-channel in the same cycle: the later record is dropped and the pin's drop flag is set.
 - Events of different sub-channels in the same cycle: the one with the lowest fine residue plays, ties going to the lower sub-channel, and every other one is dropped with the drop flag.
-- An event whose cycle has already passed when it reaches the head of its sub-channel is dropped with the late flag. This happens only when a pin's streams need more records than its SRAMs can read (more than one record per cycle for one SRAM) or when the streams start with too little time to prefetch. The stream goes on with its next event.
+- An event whose cycle has already passed when it reaches the head of its sub-channel is dropped with the late flag. This happens only when a pin's streams need more records than its SRAMs can read (more than one record per cycle for one SRAM, counted at the running time that each reaches) or when the streams start with too little time to prefetch. The stream goes on with its next event.
 
 Cycle numbers are kept modulo 2^33 and compared as wrapped differences, so a stream may run for any length of time. An event is late when it lies up to 2^32 cycles behind the cycle counter. A sub-channel stops reading while its running time leads the cycle counter by 2^31 cycles or more, and resumes when the counter has caught up, so no stored event is ever more than 2^31 cycles ahead.
 
@@ -139,7 +139,7 @@ Each pin has two SRAMs of 1024 words. Sub-channel *s* lives in SRAM *s* mod 2, i
 Throughput
 ~~~~~~~~~~
 
-Each SRAM reads one record per cycle. A pin sustains one event per cycle from any mix of its sub-channels, as long as the records that one SRAM must read, events and none records together, do not exceed one per cycle. Between sub-channels of one SRAM, the one whose running time is earliest is read first, ties going to the lower sub-channel, so records that are not needed yet never hold back a stream that is due.
+Each SRAM reads one record per cycle. A pin sustains one event per cycle from any mix of its sub-channels, as long as the records that one SRAM must read, events and none records together, counted at the running time that each reaches, do not exceed one per cycle over any stretch of time. Between sub-channels of one SRAM, the one whose running time is earliest is read first, ties going to the lower sub-channel. A sub-channel whose running time stays behind, as it does through a run of none records with small deltas, takes every read of its SRAM until it moves ahead, so the other sub-channels of that SRAM can run late.
 
 A sub-channel reads at most six events ahead of the one playing, and a none record or a dropped event takes a read cycle like any other record. A stretch of a stream that holds more records than cycles can therefore run late even when the stream as a whole needs less than one record per cycle. For example, five events one cycle apart with three none records among them need eight reads in five cycles, and play only if the reads ran ahead during the quieter cycles before them.
 
@@ -272,7 +272,7 @@ Pin states
      - cycle counter advancing, events playing
      - every enabled sub-channel ended: to IDLE; STOP: to IDLE
 
-A sub-channel is loaded when its prefetch buffer is full, when its stream has ended, or when it has paused because its running time leads by 2^31 cycles. A sub-channel has ended when it has read its last record and each of its events has played or been dropped, or when it has stopped on an image error. A none record is consumed as it is read and never waits for its time, so none records at the end of a stream do not hold its end back to their running time. The reader takes them while the last event waits in the prefetch buffer, one record a cycle. For example, a drive high at cycle 1000 followed by two none records with deltas of 5000 ends when the drive high plays, and not at cycle 1078. A pin armed with no enabled sub-channel goes through ARMING to ARMED, and ends at once when started.
+A sub-channel is loaded, once no read is in flight, when its prefetch buffer is full, when it has read its last record or stopped on an image error, or when it has paused because its running time leads by 2^31 cycles. A sub-channel has ended when it has read its last record and each of its events has played or been dropped, or when it has stopped on an image error. A none record is consumed as it is read and never waits for its time, so none records at the end of a stream do not hold its end back to their running time. A pause still holds it: a stream whose none records carry its running time 2^31 cycles or more ahead pauses like any other, and ends only after the counter has caught up and its last record is read. The reader takes trailing none records while the last event waits in the prefetch buffer, one record a cycle. For example, a drive high at cycle 1000 followed by two none records with deltas of 5000 ends when the drive high plays, and not at cycle 1078. A pin armed with no enabled sub-channel goes through ARMING to ARMED, and ends at once when started.
 
 STOP clears the pin's prefetched records and returns it to IDLE. It keeps the registers, the SRAM contents and the flags. A running pin may still show events launched by the first five rising ``CLK`` edges after edge 56 of the ``COMMAND`` write, and from the sixth edge on it shows code 00.
 
@@ -333,6 +333,8 @@ Requests that meet
      - STOP wins and no flag is set
    * - ARM and BIST start in one ``COMMAND`` write
      - the ARM acts, and the BIST start is refused with the chip command flag
+   * - STOP and BIST start in one ``COMMAND`` write
+     - the STOP acts, and the BIST start is judged on the pin states before the write: refused with the chip command flag unless every pin was IDLE
    * - BIST start with a pin not IDLE
      - refused, chip command flag
    * - ARM during the BIST
@@ -371,7 +373,7 @@ Resets
 Test modes
 ----------
 
-With ``TEST_MODE`` = 1 the chip is in scan mode: ``SCAN_EN`` = 1 shifts and ``SCAN_EN`` = 0 captures, both on ``CLK``. The four scan chains enter on ``MOSI``, ``CS_N``, ``SCLK`` and ``START`` and leave on ``MISO``, ``ERROR``, ``P0_CODE[0]`` and ``P2_CODE[0]``. In scan mode the SPI logic is clocked by ``CLK``: with ``SCAN_EN`` = 0 and ``CS_N`` low it samples ``MOSI`` on rising ``CLK`` edges and takes frames as in functional mode, and ``CS_N`` does not reset the frame.
+With ``TEST_MODE`` = 1 the chip is in scan mode: ``SCAN_EN`` = 1 shifts and ``SCAN_EN`` = 0 captures, both on ``CLK``. The four scan chains enter on ``MOSI``, ``CS_N``, ``SCLK`` and ``START`` and leave on ``MISO``, ``ERROR``, ``P0_CODE[0]`` and ``P2_CODE[0]``. In scan mode the SPI logic is clocked by ``CLK`` and ``CS_N`` neither resets nor pauses the frame: with ``SCAN_EN`` = 0 every rising ``CLK`` edge is a frame edge that samples ``MOSI``, counted from the release of ``RST_N``, and the count stops after edge 64, so one frame is taken after each reset. ``MISO`` carries the scan output, so read data is not seen.
 
 The tester keeps ``RST_N`` high from the first scan load to the last unload, so that the asynchronous resets leave the chains alone. It drives the scan inputs in the middle of each cycle, clear of the ``CLK`` edge, and strobes the scan outputs against ``CLK`` at its pad. In capture the event outputs are strobed against ``FCLK_S`` and ``FCLK_N`` with their functional budgets.
 

@@ -124,9 +124,9 @@ Same-cycle events in one sub-channel are dropped in ``ts_accum``. Rather than th
 Reader and arbiter
 ~~~~~~~~~~~~~~~~~~
 
-``subch_reader`` holds the record index and the jumps left. From index *i* it goes to ``LOOP_START`` if *i* is ``LOOP_END`` and jumps remain, else it ends if *i* is ``STREAM_END``, else to *i* + 1. It issues one read a cycle while it has credit, has not ended and is not paused, without waiting for read data. A sub-channel has ended once its walk is done and every credit is back. None records return their credit as ``ts_accum`` consumes them, so a stream that closes with none records ends when its last event pops, and not at the running time that those records reach. When ``ts_accum`` finds a marker error it ends the sub-channel: the reads already in flight are discarded as they arrive, and their credits are returned.
+``subch_reader`` holds the record index and the jumps left. From index *i* it goes to ``LOOP_START`` if *i* is ``LOOP_END`` and jumps remain, else it ends if *i* is ``STREAM_END``, else to *i* + 1. It issues one read a cycle while it has credit, has not ended and is not paused, without waiting for read data. A sub-channel has ended once its walk is done and every credit is back. None records return their credit as ``ts_accum`` consumes them, so a stream that closes with none records ends when its last event pops, and not at the running time that those records reach. A pause still holds the end back: a stream whose none records carry its running time 2^31 cycles or more ahead pauses like any other, and ends only after the counter has caught up and its last record is read. When ``ts_accum`` finds a marker error it ends the sub-channel: the reads already in flight are discarded as they arrive, and their credits are returned.
 
-``read_arbiter`` serves the sub-channels of one SRAM. Each sub-channel's running time is compared in registered form (the wrapped difference of the two running times, one cycle old), and the earlier one wins, ties going to the lower index. A sub-channel whose records are none records therefore falls behind a sub-channel that is due, and never takes its reads. The macro's ``A_MEN`` is high only in cycles that read or write (an RTL assertion checks it at every macro). An SPI access is granted only while the pin is IDLE, when no prefetch runs, so the two never meet.
+``read_arbiter`` serves the sub-channels of one SRAM. Each sub-channel's running time is compared in registered form (the wrapped difference of the two running times, one cycle old), and the earlier one wins, ties going to the lower index. A sub-channel whose none records carry its running time past that of a due sub-channel gives way to it. The macro's ``A_MEN`` is high only in cycles that read or write (an RTL assertion checks it at every macro). An SPI access is granted only while the pin is IDLE, when no prefetch runs, so the two never meet.
 
 Start
 ~~~~~
