@@ -1,7 +1,7 @@
-# SRAM enable monitor on the chip testbench
+# SRAM pin monitors on the chip testbench
 #
 # tb/sram_monitor.sv is bound to the SRAM macro, and a bind reaches inside the
-# design, which the sign-off command's bench may not do. The monitor is
+# design, which the sign-off command's bench may not do. The monitors are
 # therefore left out of design.json and added to the bench here, in a build
 # made as the sign-off command makes its own (Verilator --binary --timing).
 
@@ -16,7 +16,13 @@ MONITOR_BENCH := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(ope
   tb/sram_monitor.sv
 MONITOR_TOP := $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
 MONITOR_PATCH := tests/cases/sram_monitor_trailing_enable.patch
+MONITOR_RESET_PATCH := tests/cases/sram_monitor_reset_address.patch
 MONITOR_RUN := +verilator+seed+1
+
+# MONITOR_TESTS="sram_write_reset bist" runs those +test= names alone, instead
+# of every run in design.json
+MONITOR_TESTS ?=
+MONITOR_PLUSARGS = $(if $(MONITOR_TESTS),printf '+test=%s\n' $(MONITOR_TESTS),$(PYTHON) -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
 
 # MONITOR_NETLIST=build/flow/synth/barograph_chip.v, or a final netlist, runs
 # the bench on that netlist instead of the RTL
@@ -48,7 +54,9 @@ $(MONITOR_SIM)/obj/bench: $(or $(MONITOR_NETLIST),$(MONITOR_RTL)) $(MONITOR_BENC
     scripts/power_cells.sv $(if $(MONITOR_NETLIST),FORCE)
 	$(call monitor_bench,$(MONITOR_SIM),$(or $(MONITOR_NETLIST),$(MONITOR_RTL)))
 
-# Every run of the bench, with the monitor at every macro
+# Every run of the bench, with the monitors at every macro: no macro enabled
+# without a read or write, no input changed between rising edges of its clock,
+# and every macro enable low around a change of A_BIST_EN
 check-sram-enable: $(MONITOR_SIM)/obj/bench
 	@echo "check-sram-enable on $(or $(MONITOR_NETLIST),the RTL), bench $(MONITOR_SIM)/obj/bench"
 	failed=0; \
@@ -57,13 +65,15 @@ check-sram-enable: $(MONITOR_SIM)/obj/bench
 	  log=$(MONITOR_SIM)/run.$$name.log; \
 	  $(MONITOR_SIM)/obj/bench $(MONITOR_RUN) $$plusargs +period_ns=10 > $$log 2>&1 || true; \
 	  if grep -q '^BENCH PASS' $$log && grep -q '^SRAM monitor: 8 macros, .* 0 idle$$' $$log \
+	     && grep -q '^SRAM pin monitor: 8 macros, .* 0 between edges, .* 0 with an enable high$$' $$log \
 	     && ! grep -q -e '^BENCH FAIL' -e '%Error' $$log; then \
 	    echo "SRAM_ENABLE pass $$name"; \
 	  else \
-	    echo "SRAM_ENABLE FAIL $$name"; grep -m 3 -e '^BENCH FAIL' -e '%Error' -e '^SRAM monitor' $$log || tail -3 $$log; \
+	    echo "SRAM_ENABLE FAIL $$name"; grep -m 3 -e '^BENCH FAIL' -e '%Error' -e '^SRAM monitor' -e '^SRAM pin monitor' $$log \
+	      || tail -3 $$log; \
 	    failed=1; \
 	  fi; \
-	done < <($(PYTHON) -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'); \
+	done < <($(MONITOR_PLUSARGS)); \
 	exit $$failed
 
 # Workload run, with the monitor's counts
@@ -95,6 +105,28 @@ test-sram-monitor-fails:
 	grep -m 1 'enabled without a read or write' $(MONITOR_BAD)/run.test=workload.log
 	grep -q -E '%Error: .*: SRAM u_core\.g_pin\[[0-3]\]\.u_pin\.g_sram\[[01]\]\.u_sram\.u_macro enabled without a read or write' \
 	  $(MONITOR_BAD)/run.test=workload.log
+
+# RTL whose A_ADDR pins fall with the core reset must fail check-sram-enable on
+# the pin monitor's error, in the resets run. The patch clears the address at
+# the macro's pins between clock edges, as an asynchronous clear of the request
+# register does, and leaves the enables and the data path as they were.
+MONITOR_RESET_BAD := $(MONITOR_DIR)/reset_address
+test-sram-monitor-fails: test-sram-pin-monitor-fails
+.PHONY: test-sram-pin-monitor-fails
+test-sram-pin-monitor-fails:
+	rm -rf $(MONITOR_RESET_BAD)
+	mkdir -p $(MONITOR_RESET_BAD)
+	cp -r rtl $(MONITOR_RESET_BAD)/rtl
+	patch -s -p1 -d $(MONITOR_RESET_BAD) < $(MONITOR_RESET_PATCH)
+	$(call monitor_bench,$(MONITOR_RESET_BAD),$(patsubst rtl/%,$(MONITOR_RESET_BAD)/rtl/%,$(MONITOR_RTL)))
+	if $(MAKE) --no-print-directory -o $(MONITOR_RESET_BAD)/obj/bench MONITOR_SIM=$(MONITOR_RESET_BAD) check-sram-enable \
+	     > $(MONITOR_RESET_BAD)/check.log 2>&1; then \
+	  echo "check-sram-enable passed the RTL with $(MONITOR_RESET_PATCH)"; exit 1; fi
+	grep -c '^SRAM_ENABLE FAIL' $(MONITOR_RESET_BAD)/check.log
+	grep -q '^SRAM_ENABLE FAIL test=resets$$' $(MONITOR_RESET_BAD)/check.log
+	grep -m 1 'between rising edges' $(MONITOR_RESET_BAD)/run.test=resets.log
+	grep -q -E '%Error: .*: SRAM u_core\.g_pin\[[0-3]\]\.u_pin\.g_sram\[[01]\]\.u_sram\.u_macro input (A_[A-Z_]+ )*A_ADDR( A_[A-Z_]+)* changed at [0-9.]+ ns, between rising edges of A_CLK' \
+	  $(MONITOR_RESET_BAD)/run.test=resets.log
 
 # The same check on the synthesized and the final netlist, for make signoff
 .PHONY: check-sram-enable-netlists

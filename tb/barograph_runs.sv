@@ -17,6 +17,11 @@ package barograph_runs_pkg;
   // compare of the word, and the two cycles that ERROR may take.
   localparam int RISE_CYCLES = 24;
 
+  // Cycles after the one that holds SCLK edge 56 in which RST_N cuts an SRAM write. They
+  // cover the write's crossing into CLK and its way through the pin to the macro.
+  localparam int WRITE_RESET_FIRST = 1;
+  localparam int WRITE_RESET_LAST = 10;
+
   class runs extends card;
 
     // workload: every pin at one event per cycle, pin 3 from a single sub-channel
@@ -557,6 +562,74 @@ package barograph_runs_pkg;
       exact_next_frame = 1'b1;
     endtask
 
+    // sram_write_reset: one SRAM word written again and again, each time with RST_N falling
+    // 3 ns before the CLK edge that ends cycle `j` after the one of SCLK edge 56, for every
+    // cycle of the write's way to the macro. Up to some cycle the word keeps its old value,
+    // and from it on holds the new one. Every word at an address that the target address
+    // with some of its bits cleared would name keeps its value, as does the word at the same
+    // address in the other SRAM.
+    static task sram_write_reset();
+      bit [9:0] target;
+      bit [9:0] victims [$];
+      bit [31:0] written;
+      bit [31:0] value;
+      int first_new;
+
+      target = 10'h155;
+      for (int w = 0; w < 1024; w++)
+        if ((10'(w) & target) == 10'(w) && 10'(w) != target)
+          victims.push_back(10'(w));
+      foreach (victims[i])
+        put_word(0, 0, victims[i], 32'hC0DE_0000 | 32'(victims[i]));
+      put_word(0, 0, target, 32'h5A5A_5A5A);
+      put_word(0, 1, target, 32'h3C3C_0155);
+
+      first_new = -1;
+      for (int j = WRITE_RESET_FIRST; j <= WRITE_RESET_LAST; j++) begin
+        written = 32'hA5A5_A500 | 32'(j);
+        fork
+          spi_frame(8'h02, sram_addr(0, 0, target), written, value, 56, 3.0);
+          begin
+            wait (spi_edge == 56);
+            wait_until_cycle(edge_cycle[56] + j - 1);
+            pulse_reset(2, 1'b0, period_ns - 3.0);
+          end
+        join
+        exact_next_frame = 1'b1;
+
+        spi_read(sram_addr(0, 0, target), value);
+        if (value === written) begin
+          if (first_new < 0)
+            first_new = j;
+          models[0].set_word(0, target, written);
+        end else if (value !== models[0].sram[0][target])
+          fail($sformatf("RST_N in cycle %0d of an SRAM write: word 0x%03h reads 0x%08h, neither old nor new", j,
+                         target, value));
+        else if (first_new >= 0)
+          fail($sformatf("RST_N in cycle %0d of an SRAM write left the old word, in cycle %0d the new one", j,
+                         first_new));
+      end
+      if (first_new < 0)
+        fail($sformatf("no SRAM write with RST_N in cycles %0d to %0d after edge 56 was written", WRITE_RESET_FIRST,
+                       WRITE_RESET_LAST));
+      if (first_new == WRITE_RESET_FIRST)
+        fail($sformatf("SRAM write written with RST_N in cycle %0d after edge 56, before its crossing", first_new));
+      $display("sram_write_reset: the new word was written with RST_N falling in cycle %0d or later", first_new);
+
+      foreach (victims[i])
+        expect_read(sram_addr(0, 0, victims[i]), models[0].sram[0][victims[i]],
+                    $sformatf("word 0x%03h after RST_N in SRAM writes", victims[i]));
+      expect_read(sram_addr(0, 1, target), models[0].sram[1][target], "other SRAM after RST_N in SRAM writes");
+
+      // The pin plays from its SRAMs again
+      steady_stream(0, 0, 128 * 3 + 17, 2, 200, 2'b10);
+      set_enable(0, 4'b0001);
+      arm(4'b0001);
+      start_pins(4'b0001);
+      finish_pins(4'b0001, 600);
+      expect_flags('0, "run after RST_N in SRAM writes");
+    endtask
+
     // Pin registers of the random traffic, written again after each RST_N
     static bit [3:0] replay_enable [4];
     static int replay_loops [4][4][4];
@@ -687,6 +760,8 @@ package barograph_runs_pkg;
       exact_next_frame = 1'b1;
       expect_flags('0, "read cut at edge 23");
       stop_pins(4'b1000);
+
+      sram_write_reset();
     endtask
 
     // bist: refused starts and accesses, a clean pass, SRAMs cleared, and the fail
@@ -825,9 +900,9 @@ package barograph_runs_pkg;
             models[p].set_word(m, w, 32'd0);
 
       // A new start clears done and the fail bits, and ERROR falls with them. RST_N ends
-      // it 3,500 cycles into pin 1's pair, where that pair holds mostly ones, so pin 0's
-      // finished pair must still read 0 and the pairs of pins 2 and 3 must keep what was
-      // written.
+      // it 3,500 cycles into pin 1's pair, 3 ns before a CLK edge while both macros of the
+      // pair are accessed. That pair holds mostly ones, so pin 0's finished pair must still
+      // read 0 and the pairs of pins 2 and 3 must keep what was written.
       for (int p = 2; p < 4; p++)
         for (int m = 0; m < 2; m++)
           put_word(p, m, 16'h200 + 16'(m * 16'h100 + p), $urandom());
@@ -840,7 +915,7 @@ package barograph_runs_pkg;
       if (status !== 32'h0000_0100)
         fail($sformatf("STATUS 0x%08h after a second start, expected busy and not done", status));
       wait_until_cycle(begin_cycle + PAIR_CYCLES + 3500);
-      pulse_reset();
+      pulse_reset(2, 1'b0, period_ns - 3.0);
       expect_reset_state("RST_N during BIST");
       for (int m = 0; m < 2; m++) begin
         words = '{512, $urandom_range(513, 1022), 1023};

@@ -210,7 +210,8 @@ module barograph_tb;
     end
   endtask
 
-  // RST_N pulses, released at the same delay after a CLK edge as they were asserted
+  // RST_N pulses, released at the same delay after a CLK edge as they were asserted,
+  // or 1 to 6 ns after it when the fall was placed later in the cycle
   task automatic reset_driver();
     real delay;
     forever begin
@@ -218,7 +219,7 @@ module barograph_tb;
       delay = uniform_ns(1.0, 6.0);
       if (!reset_at_once) begin
         @(posedge CLK);
-        #(delay);
+        #((reset_fall_ns >= 0.0) ? reset_fall_ns : delay);
       end
       RST_N = 1'b0;
       note_reset();
@@ -346,7 +347,8 @@ module barograph_tb;
 
     // About one and a half times each run's own length
     case (test_name)
-      "resets": watchdog_us = 1700;
+      "resets": watchdog_us = 2100;
+      "sram_write_reset": watchdog_us = 400;
       "bist": watchdog_us = 1400;
       "spi": watchdog_us = 1300;
       "wrap": watchdog_us = 1300;
@@ -407,6 +409,7 @@ module barograph_tb;
       "drops": runs::drops();
       "underrun": runs::underrun();
       "resets": runs::resets();
+      "sram_write_reset": runs::sram_write_reset();
       "bist": runs::bist();
       "start": runs::start();
       "arbiter": runs::arbiter();

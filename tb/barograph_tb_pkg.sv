@@ -211,6 +211,7 @@ package barograph_tb_pkg;
   bit reset_pending = 1'b0;
   int reset_cycles_low = 2;
   bit reset_at_once = 1'b0;
+  real reset_fall_ns = -1.0;
 
   // What the bench knows the chip holds
   bit [31:0] known [bit [15:0]];
@@ -614,13 +615,17 @@ package barograph_tb_pkg;
 
     // RST_N low from 1 to 6 ns after a CLK edge to the same delay after the edge
     // `cycles_low` later, so the minimum length of two cycles is exact. With `at_once`
-    // it falls now and is released a cycle later to keep that length.
-    static task pulse_reset(int cycles_low = 2, bit at_once = 1'b0);
+    // it falls now and is released a cycle later to keep that length. With `fall_ns`
+    // it falls that long after the next edge instead, and is held a cycle longer,
+    // because the release must still come 1 to 6 ns after an edge.
+    static task pulse_reset(int cycles_low = 2, bit at_once = 1'b0, real fall_ns = -1.0);
       wait (!reset_pending);
-      reset_cycles_low = cycles_low;
+      reset_cycles_low = cycles_low + int'(fall_ns >= 0.0);
       reset_at_once = at_once;
+      reset_fall_ns = fall_ns;
       reset_pending = 1'b1;
       wait (!reset_pending);
+      reset_fall_ns = -1.0;
     endtask
 
     static task expect_reset_state(string what);

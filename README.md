@@ -84,7 +84,7 @@ It runs `make ci`: `signoff run signoff/barograph.toml --only lock,design,bench,
 | `make power-table` | power of the four workloads at typical from the final database, and static drop per rail at full load and at 1.25 times it |
 | `make check-bist-ir` | static drop with the BIST running |
 | `make scan-shift` | scan shift simulation of the final netlist through every chain |
-| `make check-sram-enable`, `check-sram-enable-netlists`, `sram-monitor-figures` | the bench with a monitor at every SRAM's pins, on the RTL or on both netlists: no macro enabled in a cycle without a read or write, and the workload's enabled and accessed cycles |
+| `make check-sram-enable`, `check-sram-enable-netlists`, `sram-monitor-figures` | the bench with monitors at every SRAM's pins, on the RTL or on both netlists: no macro enabled in a cycle without a read or write, no macro input changed between rising edges of its clock, every macro enable low in the cycle before, of and after a change of `A_BIST_EN`, and the workload's enabled and accessed cycles. `MONITOR_TESTS="sram_write_reset bist"` runs only those `+test=` names |
 | `make bist-fault`, `bist-record` | the BIST run with one SRAM read bit inverted, on the RTL and the final netlist, which must flag exactly that macro, and its record in runs/bist.rst |
 | `make area-breakdown` | standard-cell area by class at placement, after the tree and in the final database |
 | `make check-spare-cells`, `spare-list`, `spare-image` | spare-cell groups in the final database: a group within 200 um of every standard cell, every function in each group, supplies connected; unused cells with inputs on tie cells, outputs open, none on a clock net or in a chain; cells in use with every input on a functional net and a loaded output; their table for the integration notes and their picture |
