@@ -17,6 +17,7 @@ MONITOR_BENCH := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(ope
 MONITOR_TOP := $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
 MONITOR_PATCH := tests/cases/sram_monitor_trailing_enable.patch
 MONITOR_RESET_PATCH := tests/cases/sram_monitor_reset_address.patch
+MONITOR_SWITCH_PATCH := tests/cases/sram_monitor_bist_switch.patch
 MONITOR_RUN := +verilator+seed+1
 
 # MONITOR_TESTS="sram_write_reset bist" runs those +test= names alone, instead
@@ -85,48 +86,54 @@ sram-monitor-figures: $(MONITOR_SIM)/obj/bench
 	! grep -e '^BENCH FAIL' -e '%Error' $(MONITOR_SIM)/workload.log
 	grep -q '^FIGURE sram_idle_enabled_cycles 0$$' $(MONITOR_SIM)/workload.log
 
+# monitor_bad_rtl FOLDER, PATCH
+# The RTL with PATCH applied, and check-sram-enable on it, which must fail
+define monitor_bad_rtl
+	rm -rf $(1)
+	mkdir -p $(1)
+	cp -r rtl $(1)/rtl
+	patch -s -p1 -d $(1) < $(2)
+	$(call monitor_bench,$(1),$(patsubst rtl/%,$(1)/rtl/%,$(MONITOR_RTL)))
+	if $(MAKE) --no-print-directory -o $(1)/obj/bench MONITOR_SIM=$(1) MONITOR_TESTS= check-sram-enable \
+	     > $(1)/check.log 2>&1; then \
+	  echo "check-sram-enable passed the RTL with $(2)"; exit 1; fi
+	grep -c '^SRAM_ENABLE FAIL' $(1)/check.log
+endef
+
 # RTL that holds the macro's A_MEN pin high in the cycle after every read must
 # fail check-sram-enable, and its workload run on the monitor's error. The
 # patch ORs the enable in after the request register, which the RTL assertion
 # watches, so only the monitor at the pins can see it, and the data path is
 # unchanged.
 MONITOR_BAD := $(MONITOR_DIR)/trailing_enable
-test-sram-monitor-fails:
-	rm -rf $(MONITOR_BAD)
-	mkdir -p $(MONITOR_BAD)
-	cp -r rtl $(MONITOR_BAD)/rtl
-	patch -s -p1 -d $(MONITOR_BAD) < $(MONITOR_PATCH)
-	$(call monitor_bench,$(MONITOR_BAD),$(patsubst rtl/%,$(MONITOR_BAD)/rtl/%,$(MONITOR_RTL)))
-	if $(MAKE) --no-print-directory -o $(MONITOR_BAD)/obj/bench MONITOR_SIM=$(MONITOR_BAD) check-sram-enable \
-	     > $(MONITOR_BAD)/check.log 2>&1; then \
-	  echo "check-sram-enable passed the RTL with $(MONITOR_PATCH)"; exit 1; fi
-	grep -c '^SRAM_ENABLE FAIL' $(MONITOR_BAD)/check.log
+test-sram-monitor-fails: test-sram-pin-monitor-fails
+	$(call monitor_bad_rtl,$(MONITOR_BAD),$(MONITOR_PATCH))
 	grep -q '^SRAM_ENABLE FAIL test=workload$$' $(MONITOR_BAD)/check.log
 	grep -m 1 'enabled without a read or write' $(MONITOR_BAD)/run.test=workload.log
 	grep -q -E '%Error: .*: SRAM u_core\.g_pin\[[0-3]\]\.u_pin\.g_sram\[[01]\]\.u_sram\.u_macro enabled without a read or write' \
 	  $(MONITOR_BAD)/run.test=workload.log
 
-# RTL whose A_ADDR pins fall with the core reset must fail check-sram-enable on
-# the pin monitor's error, in the resets run. The patch clears the address at
-# the macro's pins between clock edges, as an asynchronous clear of the request
-# register does, and leaves the enables and the data path as they were.
+# Two bad inputs for the pin monitor, each of which must fail one run on its
+# own rule. The first clears A_ADDR at the macro's pins with the core reset,
+# between clock edges, as an asynchronous clear of the request register did.
+# The second clears A_BIST_EN on the same edge as A_BIST_MEN in reset, so the
+# pins change only at edges but the macro sees the switch with an enable high
+# in the cycle before.
 MONITOR_RESET_BAD := $(MONITOR_DIR)/reset_address
-test-sram-monitor-fails: test-sram-pin-monitor-fails
+MONITOR_SWITCH_BAD := $(MONITOR_DIR)/bist_switch
 .PHONY: test-sram-pin-monitor-fails
 test-sram-pin-monitor-fails:
-	rm -rf $(MONITOR_RESET_BAD)
-	mkdir -p $(MONITOR_RESET_BAD)
-	cp -r rtl $(MONITOR_RESET_BAD)/rtl
-	patch -s -p1 -d $(MONITOR_RESET_BAD) < $(MONITOR_RESET_PATCH)
-	$(call monitor_bench,$(MONITOR_RESET_BAD),$(patsubst rtl/%,$(MONITOR_RESET_BAD)/rtl/%,$(MONITOR_RTL)))
-	if $(MAKE) --no-print-directory -o $(MONITOR_RESET_BAD)/obj/bench MONITOR_SIM=$(MONITOR_RESET_BAD) check-sram-enable \
-	     > $(MONITOR_RESET_BAD)/check.log 2>&1; then \
-	  echo "check-sram-enable passed the RTL with $(MONITOR_RESET_PATCH)"; exit 1; fi
-	grep -c '^SRAM_ENABLE FAIL' $(MONITOR_RESET_BAD)/check.log
+	$(call monitor_bad_rtl,$(MONITOR_RESET_BAD),$(MONITOR_RESET_PATCH))
 	grep -q '^SRAM_ENABLE FAIL test=resets$$' $(MONITOR_RESET_BAD)/check.log
 	grep -m 1 'between rising edges' $(MONITOR_RESET_BAD)/run.test=resets.log
 	grep -q -E '%Error: .*: SRAM u_core\.g_pin\[[0-3]\]\.u_pin\.g_sram\[[01]\]\.u_sram\.u_macro input (A_[A-Z_]+ )*A_ADDR( A_[A-Z_]+)* changed at [0-9.]+ ns, between rising edges of A_CLK' \
 	  $(MONITOR_RESET_BAD)/run.test=resets.log
+	$(call monitor_bad_rtl,$(MONITOR_SWITCH_BAD),$(MONITOR_SWITCH_PATCH))
+	grep -q '^SRAM_ENABLE FAIL test=bist$$' $(MONITOR_SWITCH_BAD)/check.log
+	grep -m 1 'A_BIST_EN fell' $(MONITOR_SWITCH_BAD)/run.test=bist.log
+	grep -q -E '%Error: .*: SRAM u_core\.g_pin\[[0-3]\]\.u_pin\.g_sram\[[01]\]\.u_sram\.u_macro A_BIST_EN fell between [0-9.]+ and [0-9.]+ ns with A_MEN or A_BIST_MEN high' \
+	  $(MONITOR_SWITCH_BAD)/run.test=bist.log
+	! grep -q 'between rising edges' $(MONITOR_SWITCH_BAD)/run.test=bist.log
 
 # The same check on the synthesized and the final netlist, for make signoff
 .PHONY: check-sram-enable-netlists

@@ -1,4 +1,4 @@
-// SRAM enable monitor at the pins of every macro, bound in RTL and netlists alike
+// SRAM monitors at the pins of every macro, bound in RTL and netlists alike
 
 `timescale 1ns/1ps
 
