@@ -368,7 +368,7 @@ Resets
      - every access already issued, every register, pin and flag
      - 40 ns
 
-``RST_N`` asserts asynchronously, so its effect does not need ``CLK`` to run, and its release must meet the timing in the port table. An SPI frame may begin 40 ns after ``RST_N`` is released. A frame during which ``RST_N`` is low is lost, and the master must end it with ``CS_N`` high before it gives more ``SCLK`` edges, because edges after the release would be counted as a new frame. A ``CS_N`` high pulse inside a frame aborts that frame only. While ``TEST_MODE`` is 1, ``CS_N`` carries scan data and does not reset the frame.
+``RST_N`` asserts asynchronously, so its effect does not need ``CLK`` to run, and its release must meet the timing in the port table. A reset during an SPI write of an SRAM word leaves that word with its old or its new value and every other word as it was. An SPI frame may begin 40 ns after ``RST_N`` is released. A frame during which ``RST_N`` is low is lost, and the master must end it with ``CS_N`` high before it gives more ``SCLK`` edges, because edges after the release would be counted as a new frame. A ``CS_N`` high pulse inside a frame aborts that frame only. While ``TEST_MODE`` is 1, ``CS_N`` carries scan data and does not reset the frame.
 
 Test modes
 ----------

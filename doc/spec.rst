@@ -156,7 +156,7 @@ The latency is six cycles, within the limit of eight, with no synchronizer or ar
 Register and SRAM access
 ------------------------
 
-An SPI frame is assembled in ``spi_slave`` on ``SCLK``. ``spi_slave`` loads the held request word (write flag, 16-bit address, 32-bit data) in two steps: the write flag and address at edge 24 of a read or write, the data at edge 56 of a write. It flips its request toggle at edge 24 of a read and at edge 56 of a write. ``spi_bridge`` synchronizes the toggle into ``CLK`` with ``sync_2ff`` and, on its change, marks one cycle (``bus_valid``) in which ``chip_regs`` takes the held word into its access registers, through the ``chip_regs`` clock gate. The held word is stable for the whole crossing, because the next frame cannot change it for at least 24 ``SCLK`` cycles. ``chip_regs`` decodes it: chip registers directly, pin registers and SRAM words through the pin's access port. Read data returns as a held word and a toggle, synchronized into ``SCLK`` during the eight dummy clocks of a read, and is loaded into the ``MISO`` shift register at edge 32.
+An SPI frame is assembled in ``spi_slave`` on ``SCLK``. ``spi_slave`` loads the held request word (write flag, 16-bit address, 32-bit data) in two steps: the write flag and address at edge 24 of a read or write, the data at edge 56 of a write. It flips its request toggle at edge 24 of a read and at edge 56 of a write. ``spi_bridge`` synchronizes the toggle into ``CLK`` with ``sync_2ff`` and, on its change, marks one cycle (``bus_valid``) in which ``chip_regs`` takes the held word into its access registers, through the ``chip_regs`` clock gate. The held word is stable for the whole crossing, because the next frame cannot change it for at least 24 ``SCLK`` cycles. ``chip_regs`` decodes it: chip registers directly, pin registers and SRAM words through the pin's access port. An SRAM write waits one cycle in ``sram_wrap`` before it reaches the macro, so that a reset can drop it whole (see Resets). Read data returns as a held word and a toggle, synchronized into ``SCLK`` during the eight dummy clocks of a read, and is loaded into the ``MISO`` shift register at edge 32.
 
 At 25 MHz ``SCLK`` we count the worst read, an SRAM word, in ``CLK`` edges after edge 24 flips the request toggle:
 
@@ -185,7 +185,7 @@ A ``STOP`` write goes the same way after edge 56. ``chip_regs`` registers the st
 Memory BIST
 -----------
 
-``mbist_ctrl`` runs March C- on one pin's two SRAMs at a time, pins 0 to 3 in turn, so that no more than two macros are active at once (design review finding R11). It broadcasts the BIST enable of the pin under test, the memory, write and read enables, the address, the pattern bit to write and the bit expected on a read. Each ``mbist_collar`` registers these onto its macro's ``A_BIST_*`` pins, writes the pattern bit to all 32 bits, carries the expected bit along with each read, compares the read-data register with it three cycles after the read is broadcast, and keeps a sticky fail bit. The fail bit holds a read's result four cycles after its broadcast. Every macro enable is held low in the cycle before a change of ``A_BIST_EN``, in the cycle of the change and in the cycle after it, as the macro's datasheet requires, and two assertions in ``mbist_ctrl`` check the broadcast for it. Each pin takes 10,243 cycles: one to switch ``bist_en``, one to settle, 10,240 March C- operations and one to drain. Two more cycles close the test: one releases the last ``bist_en``, and in the other the collars compare the last read, so ``done`` is never shown before the last fail bit has settled. A BIST start is accepted only with all four pins IDLE, and while it runs ARM and SRAM access are refused, so no stream is overwritten and no SPI word is lost.
+``mbist_ctrl`` runs March C- on one pin's two SRAMs at a time, pins 0 to 3 in turn, so that no more than two macros are active at once (design review finding R11). It broadcasts the BIST enable of the pin under test, the memory, write and read enables, the address, the pattern bit to write and the bit expected on a read. Each ``mbist_collar`` registers these onto its macro's ``A_BIST_*`` pins, writes the pattern bit to all 32 bits, carries the expected bit along with each read, compares the read-data register with it three cycles after the read is broadcast, and keeps a sticky fail bit. The fail bit holds a read's result four cycles after its broadcast. Every macro enable is held low in the cycle before a change of ``A_BIST_EN``, in the cycle of the change and in the cycle after it, as the macro's datasheet requires, in reset too (see Resets), and two assertions in ``mbist_ctrl`` check the broadcast for it. Each pin takes 10,243 cycles: one to switch ``bist_en``, one to settle, 10,240 March C- operations and one to drain. Two more cycles close the test: one releases the last ``bist_en``, and in the other the collars compare the last read, so ``done`` is never shown before the last fail bit has settled. A BIST start is accepted only with all four pins IDLE, and while it runs ARM and SRAM access are refused, so no stream is overwritten and no SPI word is lost.
 
 Clocks
 ------
@@ -256,7 +256,9 @@ The SPI logic is clocked by ``SCLK`` in ``func`` and ``bist`` and by ``CLK`` in 
 Resets
 ------
 
-``RST_N`` clears every register asynchronously. ``reset_sync`` is one register that releases the core's reset on the ``CLK`` edge after ``RST_N`` rises, and the reset tree has a full cycle from it. ``spi_slave`` takes ``RST_N`` straight from its pad instead, for its held words, its request toggle and its frame state. Its frame reset is asserted while ``RST_N`` is low or ``CS_N`` is high. Taken from the core reset, it would start asserted in a simulation that starts the release register at 0, and with ``CS_N`` idle high it would never fall, so the frame state would keep its random start value. ``RST_N`` itself is driven from the start, so its first falling edge clears the frame. The ``SCLK`` side needs no release register, because no frame may start within 40 ns of the release. ``CS_N`` high clears the SPI frame state asynchronously, but not while ``TEST_MODE`` is 1, when ``CS_N`` carries scan data (design review finding R4).
+``RST_N`` clears every register asynchronously, except those on the SRAM pins. ``reset_sync`` is one register that releases the core's reset on the ``CLK`` edge after ``RST_N`` rises, and the reset tree has a full cycle from it. ``spi_slave`` takes ``RST_N`` straight from its pad instead, for its held words, its request toggle and its frame state. Its frame reset is asserted while ``RST_N`` is low or ``CS_N`` is high. Taken from the core reset, it would start asserted in a simulation that starts the release register at 0, and with ``CS_N`` idle high it would never fall, so the frame state would keep its random start value. ``RST_N`` itself is driven from the start, so its first falling edge clears the frame. The ``SCLK`` side needs no release register, because no frame may start within 40 ns of the release. ``CS_N`` high clears the SPI frame state asynchronously, but not while ``TEST_MODE`` is 1, when ``CS_N`` carries scan data (design review finding R4).
+
+The macro samples its pins for about a nanosecond around its clock edge (its input hold alone is up to 0.94 ns at the slow corner), so a pin that a reset cleared at once could change inside that window and write a partly cleared word. The registers on the macro pins therefore change only at the edges of the pin clock, which every pin gate passes in reset. In ``sram_wrap`` and ``mbist_collar`` the enables clear on the first edge of a reset, and the address and data registers have no reset. A request taken on the edge that a reset reaches first may come from logic that the reset is already clearing, so a write waits one cycle in ``write_pending`` and goes to the macro only if no reset arrives in that cycle: the word under write then holds either its old or its new value, and no other word changes. A read of a partly cleared address changes no word, so reads keep their three cycles. ``A_BIST_EN`` clears an edge after the last BIST read or write, which keeps every enable low in the cycle before and after its change. From an unknown start the BIST enable therefore takes two edges of reset to clear, which the minimum reset of two cycles gives. A testbench monitor at every macro fails when any of its inputs changes other than at a rising edge of its clock, and the bench drops ``RST_N`` part way through a cycle in which an SPI write reaches the macro and part way through a BIST.
 
 Floorplan
 ---------
