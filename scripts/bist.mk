@@ -28,8 +28,16 @@ bist-fault-rtl: | $(BIST_FAULT_DIR)
 bist-fault-netlist: $(FINAL).v | $(BIST_FAULT_DIR)
 	$(BIST_RUN) --netlist $(FINAL).v --work $(BIST_FAULT_DIR)/netlist | tee $(BIST_FAULT_DIR)/netlist.out
 
-# The same fault with pin 2's SRAM 0 named as the one to fail must fail
+# The same fault with pin 2's SRAM 0 named as the one to fail must fail, and
+# so must a collar that never reads its macro. The bench passes such a BIST,
+# since a fault-free macro reads back right whether it is read or not, and
+# only the count of BIST reads in each macro's window shows it.
 test-bist-fault-fails: | $(BIST_FAULT_DIR)
+	if $(BIST_RUN) --rtl --patch tests/cases/bist_collar_no_read.patch --work $(BIST_FAULT_DIR)/no_read \
+	     > $(BIST_FAULT_DIR)/no_read.out 2>&1; then \
+	  echo "bist_fault.py passed the RTL with tests/cases/bist_collar_no_read.patch"; exit 1; fi
+	grep '^BIST_FAULT FAIL' $(BIST_FAULT_DIR)/no_read.out
+	grep -q '^BIST_FAULT FAIL pin 0 SRAM 0 had 5120 writes and 0 reads' $(BIST_FAULT_DIR)/no_read.out
 	if $(BIST_RUN) --rtl --expect 2.0 --no-clean --work $(BIST_FAULT_DIR)/wrong_macro \
 	     > $(BIST_FAULT_DIR)/wrong_macro.out 2>&1; then \
 	  echo "bist_fault.py passed with pin 2 SRAM 0 named for a fault in pin 2 SRAM 1"; exit 1; fi

@@ -6,6 +6,7 @@ import hashlib
 import json
 import os
 import re
+import shutil
 import subprocess
 import sys
 from pathlib import Path
@@ -310,6 +311,17 @@ def pin_and_sram(text):
     return int(found.group(1)), int(found.group(2))
 
 
+def patched_rtl(names, patch, work):
+    copy = work / "src"
+    shutil.rmtree(copy, ignore_errors=True)
+    for name in names:
+        (copy / name).parent.mkdir(parents=True, exist_ok=True)
+        shutil.copy(ROOT / name, copy / name)
+    if run(["patch", "-p1", "-d", str(copy), "-i", str(patch)], work / "patch.log", 60):
+        fail(f"{patch} does not apply, see {work / 'patch.log'}")
+    return [copy / name for name in names]
+
+
 def check(args):
     work = Path(args.work).resolve()
     work.mkdir(parents=True, exist_ok=True)
@@ -326,6 +338,9 @@ def check(args):
         names = json.loads((ROOT / "design.json").read_text())["files"]
         design = [ROOT / name for name in names]
         summary["view"] = "RTL"
+        if args.patch:
+            design = patched_rtl(names, Path(args.patch).resolve(), work)
+            summary["view"] = f"RTL with {args.patch}"
     expected = args.expect or args.fault
     path = macro_path(bool(args.netlist), *args.fault)
     summary.update({"fault_macro": path, "fault_bit": args.bit, "expected": list(expected)})
@@ -535,6 +550,7 @@ def main():
                         help="read bit that is inverted")
     parser.add_argument("--expect", type=pin_and_sram, help="macro that must fail, default the faulty one")
     parser.add_argument("--no-clean", dest="clean", action="store_false", help="skip the run without a fault")
+    parser.add_argument("--patch", help="a patch applied to a copy of the RTL")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=3600)
     check(parser.parse_args())
