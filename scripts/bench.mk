@@ -18,6 +18,7 @@ MONITOR_TOP := $(shell $(PYTHON) -c 'import json; print(json.load(open("design.j
 MONITOR_PATCH := tests/cases/sram_monitor_trailing_enable.patch
 MONITOR_RESET_PATCH := tests/cases/sram_monitor_reset_address.patch
 MONITOR_SWITCH_PATCH := tests/cases/sram_monitor_bist_switch.patch
+MONITOR_CLOCK_PATCH := tests/cases/pin_clock_always_on.patch
 MONITOR_RUN := +verilator+seed+1
 
 # MONITOR_TESTS="sram_write_reset bist" runs those +test= names alone, instead
@@ -29,6 +30,8 @@ MONITOR_PLUSARGS = $(if $(MONITOR_TESTS),printf '+test=%s\n' $(MONITOR_TESTS),$(
 # the bench on that netlist instead of the RTL
 MONITOR_NETLIST ?=
 MONITOR_SIM := $(MONITOR_DIR)/$(if $(MONITOR_NETLIST),netlist,rtl)
+# The pin clock monitor reads the RTL's pin clocks by name, so it runs on the RTL alone
+MONITOR_BENCH += $(if $(MONITOR_NETLIST),,tb/pin_clock_monitor.sv)
 
 .PHONY: check-sram-enable sram-monitor-figures test-sram-monitor-fails
 PROJECT_CHECKS += check-sram-enable test-sram-monitor-fails
@@ -67,6 +70,8 @@ check-sram-enable: $(MONITOR_SIM)/obj/bench
 	  $(MONITOR_SIM)/obj/bench $(MONITOR_RUN) $$plusargs +period_ns=10 > $$log 2>&1 || true; \
 	  if grep -q '^BENCH PASS' $$log && grep -q '^SRAM monitor: 8 macros, .* 0 idle$$' $$log \
 	     && grep -q '^SRAM pin monitor: 8 macros, .* 0 between edges, .* 0 with an enable high$$' $$log \
+	     && { [ -n "$(MONITOR_NETLIST)" ] || [ $$name != test=idle ] \
+	          || grep -q '^PIN CLOCK monitor: 0 0 0 0 pin clock edges' $$log; } \
 	     && ! grep -q -e '^BENCH FAIL' -e '%Error' $$log; then \
 	    echo "SRAM_ENABLE pass $$name"; \
 	  else \
@@ -134,6 +139,15 @@ test-sram-pin-monitor-fails:
 	grep -q -E '%Error: .*: SRAM u_core\.g_pin\[[0-3]\]\.u_pin\.g_sram\[[01]\]\.u_sram\.u_macro A_BIST_EN fell between [0-9.]+ and [0-9.]+ ns with A_MEN or A_BIST_MEN high' \
 	  $(MONITOR_SWITCH_BAD)/run.test=bist.log
 	! grep -q 'between rising edges' $(MONITOR_SWITCH_BAD)/run.test=bist.log
+
+# RTL whose pin gates stay open must fail the idle run on the pin clock monitor
+MONITOR_CLOCK_BAD := $(MONITOR_DIR)/clock_always_on
+.PHONY: test-pin-clock-monitor-fails
+test-sram-monitor-fails: test-pin-clock-monitor-fails
+test-pin-clock-monitor-fails:
+	$(call monitor_bad_rtl,$(MONITOR_CLOCK_BAD),$(MONITOR_CLOCK_PATCH))
+	grep -q '^SRAM_ENABLE FAIL test=idle$$' $(MONITOR_CLOCK_BAD)/check.log
+	grep -m 1 'clock ticked' $(MONITOR_CLOCK_BAD)/run.test=idle.log
 
 # The same check on the synthesized and the final netlist, for make signoff
 .PHONY: check-sram-enable-netlists
