@@ -3,7 +3,7 @@ Integration notes
 
 Barograph-ETG sits on a tester channel card, several parts to a card, each driving the pin electronics of four tester pins. This page is for the card designer and for the chip integration team. Port timing and registers are in the Barograph-ETG interface document.
 
-Measured figures on this page come from run S3, the release run of release 1.2, unless a section names another run. Run S3 is one ``make -k -j3 signoff`` from an empty build folder in a fresh clone at commit c85c760, so every stage ran at that commit. Its sign-off runs first with ``--record`` for the recorded checks and then as a whole run with ``--release``. Timing figures are slacks with extracted parasitics and 5% on-chip variation, in ``func`` mode unless a section names another, at the slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast (1.32 V, -40 C) corners. Power, drop and bench figures come from the same whole run. Figures of run W1, the whole sign-off run on the final database and filled GDS of commit d422d45's flow (runs, Whole sign-off run), are named as W1's.
+The layout of release 1.4 is run S9 (release note, Release 1.4), whose main figures against release 1.3 are in the release note and in the project's README. Measured figures on this page come from run S3, the release run of release 1.2, unless a section names another run. Where they differ from S9's, S9's are the release's: for example the worst output setup slack of the event outputs is +0.916 ns at slow in S9 against +1.030 ns in S3, and the worst output hold slack +0.094 ns at fast against +0.105 ns. Run S3 is one ``make -k -j3 signoff`` from an empty build folder in a fresh clone at commit c85c760, so every stage ran at that commit. Its sign-off runs first with ``--record`` for the recorded checks and then as a whole run with ``--release``. Timing figures are slacks with extracted parasitics and 5% on-chip variation, in ``func`` mode unless a section names another, at the slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast (1.32 V, -40 C) corners. Power, drop and bench figures come from the same whole run. Figures of run W1, the whole sign-off run on the final database and filled GDS of commit d422d45's flow (runs, Whole sign-off run), are named as W1's.
 
 S3's timing, power and drop figures come from its whole sign-off run of the final database, which ran after the flow's last step (the renaming of every net that has the name of an instance). The record run reads the same database and gives the same slacks and power.
 
@@ -267,7 +267,7 @@ The core carries groups of spare cells for a metal-only fix. Each group holds tw
 
 A fix takes the group nearest to the logic that it changes. Each input that the fix needs is cut from its tie net and wired to the functional net, and the outputs are free to be routed. Every input of a cell in use comes off its tie, so that no used cell has a tied input. Inputs of cells that the fix leaves alone stay on their tie, so an unused cell draws no switching power. The spare flop is held in reset and has no clock, so a fix that uses it connects ``CLK`` to a nearby leaf of the clock tree that drives fewer than the kit's limit of eight clock pins, ``RESET_B`` to the core reset, ``SCE`` to the scan enable and ``SCD`` to the output of the flop before it in a scan chain, whose next flop then takes its output, so the chain grows by one. The tree splits each net's registers into clusters of nearly equal size, so most leaves can take one more pin (in S3, 895 of 1,161 leaves). The cells are placed, fixed and dont-touch, so the base layers do not change.
 
-Release 1.3 uses 17 spare cells in three groups for the BIST fail enable of ``ERROR_ENABLE`` (bit 17). The change stage (``flow/change.tcl``) starts from release 1.2.1's final database, checks its checksum, wires the spares and routes only the nets that it touched, on Metal1 to Metal5. Routes that break an antenna rule get jumpers, never a diode, since a diode would be a new cell. Firmware that wants a memory fault on ``ERROR`` writes ``ERROR_ENABLE`` with bit 17 set, for example 0x0003FFFF to keep every flag enabled.
+Release 1.4 is a new layout, and its BIST fail enable (bit 17 of ``ERROR_ENABLE``) is built from the RTL, so no spare cell is in use. Firmware that wants a memory fault on ``ERROR`` writes ``ERROR_ENABLE`` with bit 17 set, for example 0x0003FFFF to keep every flag enabled. Release 1.3 made the same bit in metal on 17 spare cells of release 1.2.1 (release note, Release 1.3).
 
 ``make check-spare-cells`` runs scripts/spare_cells.tcl on the final database. A spare whose inputs all come from functional nets is in use, and must have one driver on every input and a load on its output. Every other spare must have each input driven by a tie cell and its output open, stay off clock nets and out of the scan chain report, and be dont-touch. The check also fails when a spare has some inputs on its tie and others on functional nets, when a standard cell lies farther than 200 um from every group, when a group lacks one of its functions, when a spare cell is off its supply, or when spare cells take 1.5% of the standard-cell area or more. ``make spare-list`` writes the table below, with the cells in use in its last column, and ``make spare-image`` a picture of the layout with the groups highlighted and the cells in use in a second colour. The table below comes from the final database of the release named in the release note.
 

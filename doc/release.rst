@@ -1,3 +1,80 @@
+Release 1.4
+===========
+
+Release 1.4 of Barograph-ETG keeps every SRAM's pins steady between the edges of its clock in reset too, so that ``RST_N`` may fall at any time without harm to the SRAM contents. A reset during an SPI write of an SRAM word now leaves that word with its old or its new value and every other word as it was, and a reset during a BIST keeps every macro enable low around the change of ``A_BIST_EN`` (Barograph-ETG specification, Resets; runs, SRAM pins in reset). An SRAM write reaches the macro one cycle later than before, which no port shows. The registers, ports and every other behaviour are those of release 1.3, whose BIST fail enable (bit 17 of ``ERROR_ENABLE``) is now built from the RTL, so no spare cell is in use.
+
+It is a new layout, commit 71d4350, and its release run is run S9: the stages built at commit b93c46f from an empty build folder in a fresh clone, and ``make -k -j3 signoff`` then ran in that folder at commit 71d4350. No input of a stage changed between the two commits, which add the bench, the documents and own checks, and no stage ran again. The release is signed off: S9's whole sign-off run with the release bars ends SIGNOFF PASS for ``barograph`` with 30 checks passing, ``lock`` among them, and every own check of the make passed, with make's status 0 (runs, Whole sign-off run, Run S9). ``frozen`` does not apply, since the layout is new. The scripts of release 1.3's metal-only change are kept in ``metal_change/`` and run at commit 4e506b4.
+
+Against release 1.3 (run S8), release 1.4 (run S9) reads, by sign-off's record run unless a figure names an own check:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - S8 (1.3)
+     - S9 (1.4)
+     - Target
+   * - Setup, func and bist, slow / typical / fast
+     - +0.199 / +2.539 / +2.995 ns
+     - +0.308 / +2.495 / +2.961 ns
+     - 0 ns
+   * - Setup, capture, slow / typical / fast
+     - +0.199 / +2.681 / +3.565 ns
+     - +0.308 / +2.615 / +3.546 ns
+     - 0 ns
+   * - Setup, shift, slow / typical / fast
+     - +16.769 / +18.590 / +18.967 ns
+     - +16.616 / +18.554 / +18.943 ns
+     - 0 ns
+   * - Hold, every mode, slow / typical / fast
+     - +0.145 / +0.088 / +0.049 ns
+     - +0.163 / +0.098 / +0.050 ns
+     - 0 ns
+   * - Port-register skew, func and capture, slow (sign-off ``clocks``)
+     - 0.214 and 0.444 ns
+     - 0.190 and 0.307 ns
+     - at most 0.5 ns
+   * - Event output registers against their forwarded-clock gate, slow (own)
+     - -0.101 to +0.146 ns
+     - -0.072 to +0.238 ns
+     - within 0.5 ns
+   * - Tree buffers and area (own)
+     - 1,566, 24,384 um2
+     - 1,568, 24,371 um2
+     - at most 1,600 and 40,000 um2
+   * - ``CLK`` register skew and mean insertion, slow (own; sign-off's mean arrival)
+     - 0.613 and 3.245 ns (3.041)
+     - 0.596 and 3.228 ns (3.025)
+     - at most 0.6 and 3.0 ns
+   * - Clock group and standard-cell power, full load (own)
+     - 6.140 and 17.438 mW
+     - 6.076 and 17.499 mW
+     - at most 9.5 mW (clock)
+   * - Power ratios: armed, one pin, BIST (own)
+     - 8.32, 32.29, 14.30%
+     - 7.42, 31.63, 13.70%
+     - at most 15, 40% (armed, one pin)
+   * - Static drop at full load, ``VDD`` and ``VSS`` (own); with the BIST running (own)
+     - 0.26% and 0.23%
+     - 0.26% and 0.24%; 0.089%
+     - 2% at 1.25 times full load; 1.6%
+   * - Registers; standard cells and their area
+     - 7,667; 44,611 cells, 833,445 um2
+     - 7,679; 44,887 cells, 836,282 um2
+     -
+   * - Routed wire and vias
+     - 2,996,891 um, 360,146
+     - 2,968,353 um, 359,042
+     -
+   * - Scan chains
+     - 1,916 to 1,917 flops
+     - 1,918 to 1,920 flops
+     -
+
+Eight of the 12 new registers are the write stages. The area by class in the final database is logic 232,570 um2, flops 487,716, clock gates 8,729, tree 24,371, balancing 2,428, hold 6,408, window 7,080, repair 50,731, ties 6,931, antenna 1,176 and spares 8,143 (``make area-breakdown``). Ties take 3,135 um2 more than in release 1.3, because every register without a reset holds its ``RESET_B`` on a tie cell, as the kit has no register without one.
+
+The ``CLK`` register skew now meets its target by the own script, and its row in ``signoff/pending`` is gone. The mean insertion (3.228 ns by the own script, 3.025 ns by sign-off's mean ``CLK`` arrival) still misses 3.0 ns and stays there. The kit's metal fill still lands in the northeast keep-out.
+
 Release 1.3
 ===========
 

@@ -341,8 +341,7 @@ Runs
      -
      -
    * - trials T27 and T28, the closing stage with the delay cells at their pins, and then with the 10% electrical margin, on S5's ECO database (rebuild.rst)
-     - final database
-     - T27: sign-off's electrical check failed on one SRAM address pin (0.6046 ns against 0.5952); T28: five drivers buffered, that pin's among them, and sign-off's electrical (37 of 37), slack and antenna checks pass
+     - final database; T27: sign-off's electrical check failed on one SRAM address pin (0.6046 ns against 0.5952); T28: five drivers buffered, that pin's among them, and sign-off's electrical (37 of 37), slack and antenna checks pass
      - +0.221
      - 0
      - +0.050
@@ -352,7 +351,6 @@ Runs
    * - trial T29, the fill step of commit 2965c90 on S5's merged GDS, and sign-off's DRC on it (rebuild.rst)
      - filled GDS
      - Metal2 worst window 24.9% before and 29.9% after the own squares; the deck's density, front-end and back-end rules clean; the kit's extra rules, which a release run leaves out, found 11 ``M2Fil.b`` markers between the own Metal2 squares
-     -
      -
      -
      -
@@ -382,7 +380,6 @@ Runs
      -
      -
      -
-     -
    * - R8, release 1.2.1: ``make -k -j3 signoff`` from an empty build folder at commit 2965c90 on a new machine, started again in the same folder after the seal ring failed beside S7's (rebuild.rst, signoff.rst)
      - SIGNOFF PASS with the release bars, 29 checks, every own check passing; final database and DEF equal to R7's, S6's and S7's base
      - +0.221
@@ -399,11 +396,9 @@ Runs
      -
      -
      -
-     -
    * - trial T31, the fill step with one Metal2 grid on R8's merged GDS (rebuild.rst)
      - filled GDS
      - Metal2 worst window 27.6%; no filler pair under 0.42 um (R8's GDS: 11 on Metal2); sign-off's DRC without the release bars: PASS, 863 rules with the extra ones, no marker
-     -
      -
      -
      -
@@ -433,3 +428,11 @@ Runs
      - 0
      - 0
      - 0.833
+   * - S9, release 1.4: the stages by ``make -k -j3 views`` from an empty build folder at commit b93c46f, then ``make -k -j3 signoff`` in that folder at commits 84efc79 and 71d4350 (sram_reset.rst, signoff.rst)
+     - SIGNOFF PASS with the release bars, 30 checks; make status 0 in both sign-off makes
+     - +0.308
+     - 0
+     - +0.050
+     - 0
+     - 0
+     - 0.836

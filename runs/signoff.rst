@@ -1,6 +1,45 @@
 Whole sign-off run
 ==================
 
+Run S9, release 1.4
+-------------------
+
+S9 built the stages of commit b93c46f by ``make -k -j3 views`` from an empty build folder in a fresh clone beside the lock folder (runs, SRAM pins in reset, Run S9). ``make -k -j3 signoff`` then ran twice in the same folder, first at commit 84efc79 and then at commit 71d4350, the release. Neither ran a stage again, since no input of a stage changed after b93c46f. Both gave SIGNOFF PASS with the same figures, and both makes ended with status 0. The second make's record run wrote runs/signoff.csv, and its whole run with the release bars (``build/flow/signoff_full``, DRC the longest at 1,229 s) gave::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 1 s
+    PASS  size         2 of 2 items passed, 8 s
+    PASS  structure    7 of 7 items passed, 23 s
+    PASS  bench        16 of 16 items passed, 23 s
+    PASS  placement    3 of 3 items passed, 70 s
+    PASS  coverage     3 of 3 items passed, 86 s
+    PASS  equiv        6 of 6 items passed, 92 s
+    PASS  crossings    13 of 13 items passed, 96 s
+    PASS  antenna      1 of 1 items passed, 98 s
+    PASS  grid         11 of 11 items passed, 123 s
+    PASS  macros       7 of 7 items passed, 131 s
+    PASS  parasitics   3 of 3 items passed, 150 s
+    PASS  electrical   37 of 37 items passed, 151 s
+    PASS  corners      18 of 18 items passed, 153 s
+    PASS  slack        84 of 84 items passed, 154 s
+    PASS  clocks       26 of 26 items passed, 283 s
+    PASS  exceptions   3 of 3 items passed, 285 s
+    PASS  constrained  33 of 33 items passed, 287 s
+    PASS  gatesim      24 of 24 items passed, 307 s
+    PASS  sdc          39 of 39 items passed, 310 s
+    PASS  power        4 of 4 items passed, 317 s
+    PASS  routing      6 of 6 items passed, 391 s
+    PASS  ir           2 of 2 items passed, 445 s
+    PASS  rtl          6 of 6 items passed, 541 s
+    PASS  mutants      2 of 2 items passed, 698 s
+    PASS  lvs          24 of 24 items passed, 1184 s
+    PASS  drc          3 of 3 items passed, 1229 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS barograph: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+``frozen`` does not apply, because release 1.4 is a new layout. ``mutants`` notes survivors 95, 103 and 104 (runs, SRAM pins in reset, Mutants). DRC notes that the kit's extra rules were not run and that 914 markers inside black boxes, where bond pads meet their I/O cells, are not counted. The own checks of the make passed, and each bad input failed as it must, the new ones among them: the pin clock monitor on tests/cases/pin_clock_always_on.patch ("pin 0 clock ticked 1998 times while every pin waited ARMED"), and the BIST fault check on tests/cases/bist_collar_no_read.patch ("pin 0 SRAM 0 had 5120 writes and 0 reads").
+
 Run S8, release 1.3
 -------------------
 
