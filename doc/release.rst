@@ -78,7 +78,7 @@ The ``CLK`` register skew now meets its target by the own script, and its row in
 Release 1.3
 ===========
 
-Release 1.3 of Barograph-ETG adds bit 17 of ``ERROR_ENABLE`` (BIST fail) to release 1.2.1, made in metal on its spare cells (Barograph-ETG interface, Registers; runs, A metal-only change). It is commit 4e506b4, and its release run is run S8: one ``make -k -j3 signoff`` from an empty build folder in a fresh clone at that commit. That make built release 1.2.1 again at its commit 2965c90 in a folder of its own, checked its final database and DEF against the checksums in ``flow/base.txt``, made the change (``flow/change.tcl``), filled and sealed the GDS, wrote the views and ran sign-off with ``--record`` and then with ``--release``. The release is signed off: S8's whole sign-off run with the release bars ends SIGNOFF PASS for ``barograph`` with 31 checks passing, ``frozen`` and ``lock`` among them, and every own check of the make passed, with make's status 0 (runs, Whole sign-off run, Run S8). Run S7, an earlier build of the same change at commit ca88f9e, also passed sign-off, but one of its own checks began to build the flow again and was stopped (runs, A metal-only change, Run S7).
+Release 1.3 of Barograph-ETG adds bit 17 of ``ERROR_ENABLE`` (BIST fail) to release 1.2.1, made in metal on its spare cells (Barograph-ETG interface, Registers; runs, A metal-only change). It is commit 4e506b4, and its release run is run S8: one ``make -k -j3 signoff`` from an empty build folder in a fresh clone at that commit. That make built release 1.2.1 again at its commit 2965c90 in a folder of its own, checked its final database and DEF against the checksums in ``flow/base.txt`` (now ``metal_change/base.txt``), made the change (``flow/change.tcl`` at that commit, now in ``metal_change/``), filled and sealed the GDS, wrote the views and ran sign-off with ``--record`` and then with ``--release``. The release is signed off: S8's whole sign-off run with the release bars ends SIGNOFF PASS for ``barograph`` with 31 checks passing, ``frozen`` and ``lock`` among them, and every own check of the make passed, with make's status 0 (runs, Whole sign-off run, Run S8). Run S7, an earlier build of the same change at commit ca88f9e, also passed sign-off, but one of its own checks began to build the flow again and was stopped (runs, A metal-only change, Run S7).
 
 Firmware that wants a memory fault on ``ERROR`` writes ``ERROR_ENABLE`` with bit 17 set and the flag enables that it keeps, 0x0003FFFF for all. Firmware that never writes the bit sees no change, since it resets to 0; bits 31:18 still read 0.
 
@@ -175,7 +175,7 @@ Release 1.2.1 of Barograph-ETG is release 1.2's design and RTL built by a flow t
 
 R8's final database and DEF equal those of runs R7 and S6, built at the same commit on an earlier machine, of run R9 and of the base builds of runs S7 and S8: six builds in six folders, on two machines, give one layout, and R8 and R9 give one GDS by an XOR on every layer. R7's and S6's own sign-off runs went with their machine before they ended.
 
-It replaces release 1.2 as the layout whose base layers later fixes keep, because it rebuilds from committed files: release 1.2's layout (run S3) cannot, since the flow ordered the tree stage's gates by their memory addresses and two builds of one commit parted there (runs, A layout that rebuilds). The checksums of release 1.2.1's final database and DEF are in ``flow/base.txt``:
+It replaces release 1.2 as the layout whose base layers later fixes keep, because it rebuilds from committed files: release 1.2's layout (run S3) cannot, since the flow ordered the tree stage's gates by their memory addresses and two builds of one commit parted there (runs, A layout that rebuilds). The checksums of release 1.2.1's final database and DEF are in ``metal_change/base.txt`` (``flow/base.txt`` at commit 4e506b4):
 
 .. list-table::
    :header-rows: 1
