@@ -114,10 +114,11 @@ $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/window.stamp
 cts: $(FLOW_DIR)/4_cts.odb
 
 # Global routing with antennas and fill cells, then detailed routing
-$(eval $(call stamp,grt,$(FLOW_DIR)/4_cts.odb flow/global_route.tcl $(SDC_FILES) $(COMMON)))
+$(eval $(call stamp,grt,$(FLOW_DIR)/4_cts.odb flow/global_route.tcl flow/diodes.tcl $(SDC_FILES) $(COMMON)))
 $(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/grt.stamp
 	INPUT_ODB=$(FLOW_DIR)/4_cts.odb $(OPENROAD) flow/global_route.tcl > $(FLOW_DIR)/logs/5_1_grt.log 2>&1 \
 	  || { tail -20 $(FLOW_DIR)/logs/5_1_grt.log; exit 1; }
+	@grep '^DIODES' $(FLOW_DIR)/logs/5_1_grt.log
 grt: $(FLOW_DIR)/5_1_grt.odb
 
 $(eval $(call stamp,route,$(FLOW_DIR)/5_1_grt.odb flow/detail_route.tcl $(COMMON)))
@@ -160,7 +161,7 @@ $(ECO_DIR)/6_6_eco.odb: $(FLOW_DIR)/eco.stamp
 # database, judged on its own extraction at every corner and mended by
 # buffers and delay cells, then the final names. This writes the final
 # database, DEF and netlist.
-$(eval $(call stamp,closing,$(ECO_DIR)/6_6_eco.odb flow/closing.tcl flow/final_names.tcl flow/handoff.tcl $(SDC_FILES) $(COMMON)))
+$(eval $(call stamp,closing,$(ECO_DIR)/6_6_eco.odb flow/closing.tcl flow/diodes.tcl flow/final_names.tcl flow/handoff.tcl $(SDC_FILES) $(COMMON)))
 $(FINAL).odb: $(FLOW_DIR)/closing.stamp
 	for corner in slow typ fast; do \
 	  VIEW=spef CORNER=$$corner INPUT_ODB=$(ECO_DIR)/6_6_eco.odb SPEF=$(ECO_DIR)/6_6_eco_$$corner.spef \
@@ -170,7 +171,7 @@ $(FINAL).odb: $(FLOW_DIR)/closing.stamp
 	INPUT_ODB=$(ECO_DIR)/6_6_eco.odb $(OPENROAD) flow/closing.tcl > $(FLOW_DIR)/logs/6_7_closing.log 2>&1 \
 	  || { tail -20 $(FLOW_DIR)/logs/6_7_closing.log; exit 1; }
 	$(OPENROAD) flow/final_names.tcl > $(FLOW_DIR)/logs/6_8_names.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/6_8_names.log; exit 1; }
-	@grep -h -E '^(CLOSING|NAMES)' $(FLOW_DIR)/logs/6_[7-8]_*.log
+	@grep -h -E '^(CLOSING|DIODES|NAMES)' $(FLOW_DIR)/logs/6_[7-8]_*.log
 $(FINAL).v $(FINAL).def: $(FINAL).odb
 eco: $(FINAL).odb
 closing: $(FINAL).odb
@@ -319,7 +320,8 @@ ci: ci-function ci-flow ci-early
 # adds its checks to PROJECT_CHECKS. Run it with make -k, so that one failing
 # check does not hide the others.
 PROJECT_CHECKS := check-floorplan scan-shift test-scan-shift
--include scripts/checks.mk scripts/bench.mk scripts/bist.mk scripts/handoff.mk scripts/records.mk scripts/spare.mk
+-include scripts/checks.mk scripts/bench.mk scripts/bist.mk scripts/handoff.mk scripts/records.mk scripts/spare.mk \
+  scripts/layout_rules.mk
 # A release run compares its figures with runs/signoff.csv and may not write
 # it, so the checks that give those figures run first with --record, and the
 # whole run then follows with the release bars. A miss in the record run

@@ -304,10 +304,15 @@ Every standard cell must lie within 200 um of the centre of a group, measured in
 
 The groups are placed by the scan stage, after the flop swap, so their flops never enter the swap. Spare cells are named ``spare_<group>_<function>`` (for example ``spare_07_nand2`` and ``spare_07_tie_0``), are fixed in place and marked dont-touch, so that placement, repair and legalization leave them alone, and a group inside a pin region joins that region. The stitching skips them, so they are in no scan chain, and no clock reaches them.
 
+Antenna diodes
+~~~~~~~~~~~~~~
+
+The router's antenna repair judges a hard block's input by the antenna figures in its LEF, which leave out the wire and gates inside it, and the kit's rule on the GDS counts them: an SRAM's own wire already takes up to 41% of the cumulative ratio of 200 at its inputs. A diode or a driver also protects a gate only from the metal layer that joins them, and an SRAM's output joins the route to its loads only at the macro's Metal2 pin. So every signal input of an SRAM or pad cell has an ``sg13g2_antennanp`` of its own beside it, in the nearest row that its pin region allows (about 14 um from an SRAM pin, past the macro halo, and about 45 um from a pad's core-side pin, across the gap between pads and core), and so does every standard-cell input that an SRAM or pad output drives. The global routing stage places them before the first route, and the closing stage gives a diode to any such pin that the ECO left without one, such as a pin behind a new delay cell. A diode is on every such pin, not only on those that a check finds over the limit, since a new route moves the excess to other nets.
+
 Power
 -----
 
-A core ring on TopMetal1 and TopMetal2 is fed by the ten core supply pads, five ``VDD`` and five ``VSS``, with core supply pads on every edge. Metal1 follow-pins connect to TopMetal1 straps, which TopMetal2 straps cross. Over each SRAM, Metal5 straps cross the macro's Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins and connect up to TopMetal1. Signals stay on Metal1 to Metal5.
+A core ring on TopMetal1 and TopMetal2 is fed by the ten core supply pads, five ``VDD`` and five ``VSS``, with core supply pads on every edge. Each ring is 10 um wide, the inner one 4 um outside the core, and the two stand 5.0 um apart: lines wider than 5 um that run side by side for more than 50 um need that space on TopMetal2 by the kit's recommended rule TM2.bR. Metal1 follow-pins connect to TopMetal1 straps, which TopMetal2 straps cross. Over each SRAM, Metal5 straps cross the macro's Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins and connect up to TopMetal1. Signals stay on Metal1 to Metal5.
 
 The static drop limit is 2% at 1.25 times full-load power. Drop scales with current, so the limit at full load is 2% / 1.25 = 1.6%, and sign-off feeds each rail only at its pads. Full load is every pin at one event per cycle with its SRAMs reading (the bench's ``workload`` run). With all pins ARMED every pin gate is off and the SRAMs are disabled, so only the trunk, ``start_ctrl`` and the crossing logic switch, and standard-cell power must stay at most 15% of full load. With one pin running and the other three IDLE it must stay at most 40%.
 

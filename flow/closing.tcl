@@ -9,6 +9,7 @@
 # of it, one a round, where its setup slack allows. Only the new and resized
 # cells are placed, and only their nets are routed again.
 source [file dirname [info script]]/views.tcl
+source [file dirname [info script]]/diodes.tcl
 set final $::env(FLOW_DIR)/final/barograph_chip
 set reports $::env(FLOW_DIR)/reports
 set corners {slow typ fast}
@@ -236,6 +237,13 @@ for {set round 1} {$round <= $rounds && [dict size $misses] > 0} {incr round} {
 
 puts "CLOSING [dict size [electrical_drivers]] drivers within the margin of the slew or capacitance limit after the delay cells"
 
+# A diode for every pin at a hard block whose diode an ECO session moved away
+# or left on another net, or whose gate it added (flow/diodes.tcl)
+foreach diode [hard_diodes_top_up closing] {
+  lappend added $diode
+  lappend touched [[$diode findITerm A] getNet]
+}
+
 # Only the new cells move: every other cell is locked while they are legalized
 set locked {}
 foreach inst [$block getInsts] {
@@ -263,6 +271,7 @@ foreach round {1 2 3} {
 }
 filler_placement $fill_cells
 check_placement -verbose
+hard_diodes_report closing
 puts "CLOSING antennas: [check_antennas -report_file $reports/6_closing_antennas.txt] violations"
 puts "CLOSING [llength $added] cells in all, [dict size $drivers] of them buffers, [llength $skipped] data pins left for lack of setup slack"
 

@@ -1,5 +1,6 @@
 # Global routing, antenna repair and fill cells, ahead of detailed routing
 source [file dirname [info script]]/views.tcl
+source [file dirname [info script]]/diodes.tcl
 read_checkpoint $::env(INPUT_ODB)
 
 set sdc_mode func
@@ -40,6 +41,15 @@ estimate_parasitics -global_routing
 report_tns
 report_wns
 report_worst_slack -min
+
+# A diode beside every input of an SRAM or pad cell and beside every gate
+# that their outputs drive (flow/diodes.tcl), legalized with the rest
+global_route -start_incremental
+hard_diodes_top_up grt
+adopt_into_regions
+detailed_placement
+global_route -end_incremental
+hard_diodes_report grt
 
 # Antennas, with diodes placed and the changed nets routed again
 repair_antennas $antenna_diode -iterations 3 -ratio_margin $antenna_ratio_margin

@@ -128,10 +128,13 @@ set scan_lockup_cell sg13g2_dllrq_1
 set scan_strip_width 16.0
 set sync_first_stages {*_sync.meta*}
 
-# Power grid
+# Power grid. The two rings are wider than 5 um and run far longer than
+# 50 um side by side, so the kit's recommended TopMetal2 space for such lines
+# (TM2.bR, 5.0 um) sets their spacing; the outer ring keeps its place 30 um
+# outside the core.
 set ring_width 10.0
-set ring_spacing 4.0
-set ring_core_offset 5.0
+set ring_spacing 5.0
+set ring_core_offset 4.0
 set top_strap_width 10.0
 set top_strap_pitch 150.0
 set sram_strap_width 2.8
