@@ -237,12 +237,69 @@ for {set round 1} {$round <= $rounds && [dict size $misses] > 0} {incr round} {
 
 puts "CLOSING [dict size [electrical_drivers]] drivers within the margin of the slew or capacitance limit after the delay cells"
 
-# A diode for every pin at a hard block whose diode an ECO session moved away
-# or left on another net, or whose gate it added (flow/diodes.tcl)
-foreach diode [hard_diodes_top_up closing] {
-  lappend added $diode
-  lappend touched [[$diode findITerm A] getNet]
+# A diode for every pin at a hard block that has none within the distance
+# (flow/diodes.tcl). An ECO session that puts a cell in front of such a pin,
+# or behind a hard block's output, leaves the pin's diode on the net on the
+# other side of the new cell, beside the pin. Such a diode, on a net with no
+# pin at a hard block, moves over to the net of the nearest pin without one
+# within the distance, where it stands; a pin left without one gets a new
+# diode, legalized with the other new cells.
+proc closing_diodes {} {
+  set block [ord::get_db_block]
+  set limit [expr {$::hard_diode_distance * [$block getDbUnitsPerMicron]}]
+  set missing [hard_diode_missing $block]
+  set protected {}
+  foreach target [hard_diode_targets $block] {
+    dict set protected [[[lindex $target 0] getNet] getName] 1
+  }
+  set spares {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::antenna_diode || ![string match hard_diode_* [$inst getName]]} continue
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL" || ![dict exists $protected [$net getName]]} {
+      lappend spares $inst
+    }
+  }
+  set spares [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $spares]
+  set moved {}
+  set nets {}
+  set left {}
+  foreach target $missing {
+    lassign $target term x y
+    set best ""
+    set best_distance 0
+    foreach spare $spares {
+      lassign [hard_diode_centre [$spare findITerm A]] dx dy
+      set distance [expr {hypot($dx - $x, $dy - $y)}]
+      if {$distance <= $limit && ($best eq "" || $distance < $best_distance)} {
+        set best $spare
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      lappend left $target
+      continue
+    }
+    set pin [$best findITerm A]
+    if {[$pin getNet] ne "NULL"} {
+      lappend nets [$pin getNet]
+      $pin disconnect
+    }
+    $pin connect [$term getNet]
+    lappend nets [$term getNet]
+    lappend moved $best
+    set spares [lsearch -all -inline -not -exact $spares $best]
+  }
+  set added [add_hard_diodes $block $left]
+  foreach diode $added {
+    lappend nets [[$diode findITerm A] getNet]
+  }
+  puts "DIODES closing: $::hard_diode_targets_count pins at hard blocks, [llength $missing] without a diode, [llength $moved] diodes moved to the net of a pin beside them, [llength $added] diodes added"
+  return [list $added $nets]
 }
+lassign [closing_diodes] diodes nets
+lappend added {*}$diodes
+lappend touched {*}$nets
 
 # Only the new cells move: every other cell is locked while they are legalized
 set locked {}
