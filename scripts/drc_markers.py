@@ -21,7 +21,7 @@ def main(label, paths):
         except (OSError, ET.ParseError) as error:
             print(f"{label} FAIL: report {path} unreadable: {error}")
             return 1
-        rules += sum(1 for _ in root.iter("category"))
+        rules += len(root.findall("./categories/category"))
         for item in root.iter("item"):
             rule = (item.findtext("category") or "").strip("'")
             counts[rule] = counts.get(rule, 0) + 1

@@ -65,28 +65,54 @@ test-check-diodes-fails: | $(RULES_TEST_DIR)
 	grep '^DIODES' $(RULES_TEST_DIR)/diodes.log
 	grep -qxF "DIODES missing $$(sed -n 's/^removed diode of //p' $(RULES_TEST_DIR)/no_diode.log)" $(RULES_TEST_DIR)/diodes.log
 
-# The kit's TopMetal1 and TopMetal2 tables, recommended rules among them
-# (TM2.bR: 5.0 um beside lines wider than 5 um over more than 50 um), on the
-# filled GDS; any marker fails. The kit's script ends with status 1 when it
-# finds markers, so its log must show the run completed.
+# The kit's TopMetal1 and TopMetal2 tables, recommended rules among them, on
+# the filled GDS, and the recommended TopMetal2 space beside wide lines by
+# its text (scripts/tm2_wide_space.drc: TM2.bR, 5.0 um beside a line wider
+# than 5 um over a run of more than 50 um), which the kit's deck misses
+# between two wide lines; any marker fails. The kit's script ends with status
+# 1 when it finds markers, so its log must show the run completed.
 TOPMETAL_RUN = python3 $(KIT_RUN_DRC) --table=topmetal1 --table=topmetal2 --no_density
+TM2_SPACE_RUN = TMPDIR=$$(mktemp -d) klayout -b -r scripts/tm2_wide_space.drc
 check-topmetal: | $(RULES_DIR)
 	rm -rf $(RULES_DIR)/topmetal
 	$(TOPMETAL_RUN) --path=$(RULES_GDS) --topcell=barograph_chip --run_dir=$(RULES_DIR)/topmetal \
 	  > $(RULES_DIR)/topmetal.log 2>&1 || true
 	grep -q 'Executing rule TM2.bR' $(RULES_DIR)/topmetal.log || { tail -5 $(RULES_DIR)/topmetal.log; exit 1; }
 	grep -q "KLayout DRC run for tables .* completed" $(RULES_DIR)/topmetal.log || { tail -5 $(RULES_DIR)/topmetal.log; exit 1; }
-	python3 scripts/drc_markers.py TOPMETAL $(RULES_DIR)/topmetal/*.lyrdb
+	python3 scripts/drc_markers.py TOPMETAL_KIT $(RULES_DIR)/topmetal/*.lyrdb
+	rm -f $(RULES_DIR)/tm2_space.lyrdb
+	$(TM2_SPACE_RUN) -rd input=$(abspath $(RULES_GDS)) -rd topcell=barograph_chip \
+	  -rd report=$(abspath $(RULES_DIR))/tm2_space.lyrdb > $(RULES_DIR)/tm2_space.log 2>&1 \
+	  || { tail -5 $(RULES_DIR)/tm2_space.log; exit 1; }
+	grep '^TM2_WIDE_SPACE' $(RULES_DIR)/tm2_space.log
+	python3 scripts/drc_markers.py TM2_SPACE $(RULES_DIR)/tm2_space.lyrdb
 
-# A 10 um and a 3 um TopMetal2 line 4 um apart over 100 um must fail on
-# TM2.bR (tests/cases/topmetal_gds.py)
+# A 10 um line 4 um from a 3 um line over 100 um must fail the kit's tables,
+# two 10 um lines 4 um apart and the final GDS with its core rings moved back
+# to 4 um apart must fail the own check, the latter at both rings
+# (tests/cases/topmetal_gds.py, tests/cases/ring_gap.py)
 test-check-topmetal-fails: | $(RULES_TEST_DIR)
 	rm -rf $(RULES_TEST_DIR)/topmetal
 	$(PYTHON_EXE) tests/cases/topmetal_gds.py $(RULES_TEST_DIR)/topmetal.gds
-	$(TOPMETAL_RUN) --path=$(RULES_TEST_DIR)/topmetal.gds --topcell=topmetal_space --run_dir=$(RULES_TEST_DIR)/topmetal \
+	$(TOPMETAL_RUN) --path=$(RULES_TEST_DIR)/topmetal.gds --topcell=topmetal_wide_narrow --run_dir=$(RULES_TEST_DIR)/topmetal \
 	  > $(RULES_TEST_DIR)/topmetal.log 2>&1 || true
 	grep -q "KLayout DRC run for tables .* completed" $(RULES_TEST_DIR)/topmetal.log || { tail -5 $(RULES_TEST_DIR)/topmetal.log; exit 1; }
-	if python3 scripts/drc_markers.py TOPMETAL $(RULES_TEST_DIR)/topmetal/*.lyrdb > $(RULES_TEST_DIR)/topmetal.txt; then \
-	  cat $(RULES_TEST_DIR)/topmetal.txt; echo "the top-metal check passed a wide line 4 um from another"; exit 1; fi
+	if python3 scripts/drc_markers.py TOPMETAL_KIT $(RULES_TEST_DIR)/topmetal/*.lyrdb > $(RULES_TEST_DIR)/topmetal.txt; then \
+	  cat $(RULES_TEST_DIR)/topmetal.txt; echo "the kit's tables passed a wide line 4 um from a narrow one"; exit 1; fi
 	cat $(RULES_TEST_DIR)/topmetal.txt
-	grep -q '^TOPMETAL TM2.bR: 1$$' $(RULES_TEST_DIR)/topmetal.txt
+	grep -q '^TOPMETAL_KIT TM2.bR: 1$$' $(RULES_TEST_DIR)/topmetal.txt
+	$(TM2_SPACE_RUN) -rd input=$(abspath $(RULES_TEST_DIR))/topmetal.gds -rd topcell=topmetal_wide_wide \
+	  -rd report=$(abspath $(RULES_TEST_DIR))/tm2_wide.lyrdb > $(RULES_TEST_DIR)/tm2_wide.log 2>&1 \
+	  || { tail -5 $(RULES_TEST_DIR)/tm2_wide.log; exit 1; }
+	if python3 scripts/drc_markers.py TM2_SPACE $(RULES_TEST_DIR)/tm2_wide.lyrdb > $(RULES_TEST_DIR)/tm2_wide.txt; then \
+	  cat $(RULES_TEST_DIR)/tm2_wide.txt; echo "tm2_wide_space.drc passed two wide lines 4 um apart"; exit 1; fi
+	grep -q '^TM2_SPACE TM2.bR: 1$$' $(RULES_TEST_DIR)/tm2_wide.txt
+	cat $(RULES_TEST_DIR)/tm2_wide.txt
+	$(PYTHON_EXE) tests/cases/ring_gap.py $(RULES_GDS) $(RULES_TEST_DIR)/ring_gap.gds
+	$(TM2_SPACE_RUN) -rd input=$(abspath $(RULES_TEST_DIR))/ring_gap.gds -rd topcell=barograph_chip \
+	  -rd report=$(abspath $(RULES_TEST_DIR))/ring_gap.lyrdb > $(RULES_TEST_DIR)/ring_gap.log 2>&1 \
+	  || { tail -5 $(RULES_TEST_DIR)/ring_gap.log; exit 1; }
+	if python3 scripts/drc_markers.py TM2_SPACE $(RULES_TEST_DIR)/ring_gap.lyrdb > $(RULES_TEST_DIR)/ring_gap.txt; then \
+	  cat $(RULES_TEST_DIR)/ring_gap.txt; echo "tm2_wide_space.drc passed core rings 4 um apart"; exit 1; fi
+	grep -q '^TM2_SPACE TM2.bR: 2$$' $(RULES_TEST_DIR)/ring_gap.txt
+	cat $(RULES_TEST_DIR)/ring_gap.txt

@@ -89,6 +89,7 @@ It runs `make ci`: `signoff run signoff/barograph.toml --only lock,design,bench,
 | `make scan-shift` | scan shift simulation of the final netlist through every chain |
 | `make check-sram-enable`, `check-sram-enable-netlists`, `sram-monitor-figures` | the bench with monitors at every SRAM's pins, on the RTL or on both netlists: no macro enabled in a cycle without a read or write, no macro input changed between rising edges of its clock, every macro enable low in the cycle before, of and after a change of `A_BIST_EN`, on the RTL every pin clock stopped while all pins wait ARMED in the `idle` run, and the workload's enabled and accessed cycles. `MONITOR_TESTS="sram_write_reset bist"` runs only those `+test=` names |
 | `make bist-fault`, `bist-record` | the BIST run without a fault, where every macro must see the BIST's 5,120 writes and 5,120 reads, and with one SRAM read bit inverted, which must flag exactly that macro, on the RTL and the final netlist, and its record in runs/bist.rst |
+| `make check-antenna`, `check-diodes`, `check-topmetal` | kit rules that sign-off's DRC does not show, on the final layout: antenna ratios on the filled GDS by the kit's antenna deck made strict (the wire and gates inside the SRAMs counted, a diode or driver protecting a gate only from the metal layer that joins them; about half an hour), an own diode beside every input of an SRAM or pad cell and every gate that their outputs drive in the final database, the kit's TopMetal1 and TopMetal2 tables with their recommended rules, and an own check of the recommended TopMetal2 space beside wide lines (TM2.bR) by its text, since the kit's deck does not flag two wide lines side by side (`scripts/tm2_wide_space.drc`) |
 | `make area-breakdown` | standard-cell area by class at placement, after the tree and in the final database |
 | `make check-spare-cells`, `spare-list`, `spare-image` | spare-cell groups in the final database: a group within 200 um of every standard cell, every function in each group, supplies connected; unused cells with inputs on tie cells, outputs open, none on a clock net or in a chain; cells in use with every input on a functional net and a loaded output; their table for the integration notes and their picture |
 | `make clock-groups` | clock arrivals by group, skew and insertion of the CLK registers and the tree's cells by size, on the final database at slow and fast |
