@@ -190,7 +190,10 @@ $(FLOW_DIR)/final/sealring.gds: flow/settings.tcl
 	$(KLAYOUT_RUN) -r $(KIT_KLAYOUT)/tech/scripts/sealring.py -rd width=$(call settings,$$die_height) \
 	  -rd height=$(call settings,$$die_width) -rd output=$@ > $(FLOW_DIR)/logs/6_sealring.log 2>&1 \
 	  || { tail -20 $(FLOW_DIR)/logs/6_sealring.log; exit 1; }
-$(FLOW_DIR)/final/merged.gds: $(FINAL).def $(FLOW_DIR)/final/sealring.gds flow/gds.py
+# The DEF is written with the final database by a rule of its own, so the
+# database stands here too: make keeps the DEF's old date when a stage that
+# writes both runs again
+$(FLOW_DIR)/final/merged.gds: $(FINAL).def $(FINAL).odb $(FLOW_DIR)/final/sealring.gds flow/gds.py
 	$(KLAYOUT_RUN) -rd def_file=$(FINAL).def -rd seal=$(FLOW_DIR)/final/sealring.gds -rd output=$@ \
 	  -rd layer_map=$(call settings,$$layer_map) -rd lefs="$(call settings,$$tech_lef {*}$$cell_lefs)" \
 	  -rd cells="$(call settings,{*}$$cell_gds)" -r flow/gds.py > $(FLOW_DIR)/logs/6_gds.log 2>&1 \
