@@ -125,33 +125,44 @@ set added {}
 set touched {}
 
 # Electrical: a buffer beside each driver takes over the driver's net
+# A buffer beside each driver takes over the driver's net. Returns the new
+# buffers and the nets they touch.
+proc buffer_drivers {drivers} {
+  set block [ord::get_db_block]
+  set buffers {}
+  set nets {}
+  set index 0
+  dict for {name pin} $drivers {
+    set term [sta::sta_to_db_pin $pin]
+    set inst [$term getInst]
+    set net [$term getNet]
+    while {[$block findInst closing_buffer_$index] ne "NULL" || [$block findNet closing_buffer_${index}_in] ne "NULL"} {
+      incr index
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::electrical_buffer] closing_buffer_$index]
+    lassign [$inst getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    if {[$inst getGroup] ne "NULL"} {
+      [$inst getGroup] addInst $buffer
+    }
+    set new_net [odb::dbNet_create $block closing_buffer_${index}_in]
+    $term disconnect
+    $term connect $new_net
+    [$buffer findITerm A] connect $new_net
+    [$buffer findITerm X] connect $net
+    puts "CLOSING $name: $::electrical_buffer closing_buffer_$index"
+    lappend buffers $buffer
+    lappend nets $net $new_net
+  }
+  return [list $buffers $nets]
+}
+
 set drivers [electrical_drivers]
 puts "CLOSING [dict size $drivers] drivers within [expr {round(100 * $electrical_margin)}]% of the slew or capacitance limit at slow"
-set index 0
-dict for {name pin} $drivers {
-  set term [sta::sta_to_db_pin $pin]
-  set inst [$term getInst]
-  set net [$term getNet]
-  set buffer_master $electrical_buffer
-  while {[$block findInst closing_buffer_$index] ne "NULL" || [$block findNet closing_buffer_${index}_in] ne "NULL"} {
-    incr index
-  }
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_master] closing_buffer_$index]
-  lassign [$inst getLocation] x y
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  if {[$inst getGroup] ne "NULL"} {
-    [$inst getGroup] addInst $buffer
-  }
-  set new_net [odb::dbNet_create $block closing_buffer_${index}_in]
-  $term disconnect
-  $term connect $new_net
-  [$buffer findITerm A] connect $new_net
-  [$buffer findITerm X] connect $net
-  puts "CLOSING $name: $buffer_master closing_buffer_$index"
-  lappend added $buffer
-  lappend touched $net $new_net
-}
+lassign [buffer_drivers $drivers] buffers nets
+lappend added {*}$buffers
+lappend touched {*}$nets
 load_unannotated_nets
 puts "CLOSING [dict size [electrical_drivers]] drivers still within the margin on estimated wires"
 
@@ -315,16 +326,64 @@ foreach inst $locked {
 }
 global_route -end_incremental
 
-foreach net [sort_by_name $touched] {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+# Detailed routing of the touched nets, then antennas
+proc route_touched {touched label} {
+  foreach net [sort_by_name $touched] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  detailed_route -droute_end_iter $::droute_end_iter -verbose 1 -output_drc $::reports/6_closing_drc$label.rpt
+  foreach round {1 2 3} {
+    if {![check_antennas]} break
+    repair_antennas $::antenna_diode -iterations 1 -ratio_margin $::antenna_ratio_margin
+    detailed_route -droute_end_iter $::droute_end_iter -verbose 1 -output_drc $::reports/6_closing_drc${label}_$round.rpt
   }
 }
-detailed_route -droute_end_iter $droute_end_iter -verbose 1 -output_drc $reports/6_closing_drc.rpt
-foreach round {1 2 3} {
-  if {![check_antennas]} break
-  repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_ratio_margin
-  detailed_route -droute_end_iter $droute_end_iter -verbose 1 -output_drc $reports/6_closing_drc_$round.rpt
+route_touched $touched ""
+
+# Electrical on the routes of this stage. Its routing can route a net that
+# no edit touched again on other layers (run S10: an SRAM address net went
+# from 154 um of Metal5 to 236 um of Metal3, and its slew at slow from 0.468
+# to 0.626 ns, over its limit of 0.595), so the routed database is extracted
+# at slow in a session of its own, and each driver within the margin of its
+# slew or capacitance limit gets a buffer as above, with only its nets
+# routed again.
+set routed_script [file dirname [info script]]
+proc routed_slow_extraction_here {name} {
+  set odb $::env(FLOW_DIR)/eco/$name.odb
+  set spef $::env(FLOW_DIR)/eco/${name}_slow.spef
+  write_db $odb
+  exec env VIEW=spef CORNER=slow INPUT_ODB=$odb SPEF=$spef openroad -no_init -exit \
+    $::routed_script/handoff.tcl > $::env(FLOW_DIR)/logs/6_7_${name}_spef.log 2>@1
+  read_spef -corner slow $spef
+  file delete $odb
+}
+routed_slow_extraction_here 6_7_routed
+set routed_drivers [electrical_drivers]
+puts "CLOSING routed: [dict size $routed_drivers] drivers within [expr {round(100 * $electrical_margin)}]% of the slew or capacitance limit at slow"
+if {[dict size $routed_drivers] > 0} {
+  global_route -start_incremental
+  lassign [buffer_drivers $routed_drivers] buffers nets
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {$inst ni $buffers && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  global_route -end_incremental
+  route_touched $nets _routed
+  lappend added {*}$buffers
+  foreach buffer $buffers {
+    dict set drivers [$buffer getName] $buffer
+  }
+  routed_slow_extraction_here 6_7_rerouted
+  puts "CLOSING routed: [dict size [electrical_drivers]] drivers within the margin after their buffers"
 }
 filler_placement $fill_cells
 check_placement -verbose
