@@ -11,7 +11,9 @@
 #
 # usage: check_antenna.sh GDS TOPCELL OUTDIR [THREADS]
 set -euo pipefail
-gds=$1 topcell=$2 out=$3 threads=${4:-4}
+# KLayout takes a relative report path from the layout's folder, so both
+# paths are made absolute
+gds=$(realpath -m "$1") topcell=$2 out=$(realpath -m "$3") threads=${4:-4}
 deck_dir=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 here=$(cd "$(dirname "$0")" && pwd)
 [ -f "$gds" ] || { echo "ANTENNA FAIL: no GDS $gds"; exit 1; }
