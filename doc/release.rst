@@ -1,3 +1,85 @@
+Release 1.5
+===========
+
+Release 1.5 of Barograph-ETG is release 1.4's design in a new layout that meets two kit rules which sign-off's DRC does not show and which release 1.4's layout broke (runs, Antenna diodes and the ring space). The RTL, registers, ports and every behaviour are release 1.4's.
+
+* Antenna ratios: every signal input of an SRAM or pad cell has an antenna diode of its own beside it, and so has every standard-cell input that an SRAM or pad output drives (Barograph-ETG specification, Antenna diodes). By the kit's antenna deck made strict, which counts the wire and gates inside the SRAMs and lets a diode or driver protect a gate only from the metal layer that joins them, release 1.4 had three SRAM inputs over the cumulative ratio of 200 (225 to 240); run S10's layout has no marker.
+* TopMetal2 space beside wide lines (TM2.bR, recommended): the two 10 um core rings stand 5.0 um apart, where they stood 4 um apart along the south and north sides (Barograph-ETG specification, Power). The kit's deck does not flag two wide lines side by side, so an own check runs beside it (``make check-topmetal``).
+
+It is commit f8f18db, and its release run is run S10: the stages built at commit a4186d4 from an empty build folder in a fresh clone, the closing stage run again in that folder at commits feb7330 and 4172843, each time from the same ECO database, and ``make -k -j3 signoff`` at commit 4172843. Commit f8f18db changes only the strict antenna check's script, whose relative report path KLayout could not write in that make; the check and its bad-input test then ran again in the same folder. The release is signed off: S10's whole sign-off run with the release bars ends SIGNOFF PASS for ``barograph`` with 30 checks passing, and every own check passed, the strict antenna check and its test after that fix (runs, Whole sign-off run, Run S10). An earlier sign-off make on the first closing stage's database was stopped after sign-off's electrical check failed on one SRAM address pin, which the closing stage now buffers (runs, Antenna diodes and the ring space, Run S10).
+
+Against release 1.4 (run S9), release 1.5 (run S10) reads, by sign-off's record run unless a figure names an own check:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - S9 (1.4)
+     - S10 (1.5)
+     - Target
+   * - Setup, func and bist, slow / typical / fast
+     - +0.308 / +2.495 / +2.961 ns
+     - +0.113 / +2.430 / +2.918 ns
+     - 0 ns
+   * - Setup, capture, slow / typical / fast
+     - +0.308 / +2.615 / +3.546 ns
+     - +0.113 / +2.570 / +3.499 ns
+     - 0 ns
+   * - Setup, shift, slow / typical / fast
+     - +16.616 / +18.554 / +18.943 ns
+     - +16.620 / +18.631 / +18.990 ns
+     - 0 ns
+   * - Hold, every mode, slow / typical / fast
+     - +0.163 / +0.098 / +0.050 ns
+     - +0.177 / +0.100 / +0.051 ns
+     - 0 ns
+   * - Port-register skew, func and capture, slow (sign-off ``clocks``)
+     - 0.190 and 0.307 ns
+     - 0.202 and 0.374 ns
+     - at most 0.5 ns
+   * - Event output registers against their forwarded-clock gate, slow (own)
+     - -0.072 to +0.238 ns
+     - -0.073 to +0.159 ns
+     - within 0.5 ns
+   * - Tree buffers and area (own)
+     - 1,568, 24,371 um2
+     - 1,568, 24,371 um2
+     - at most 1,600 and 40,000 um2
+   * - ``CLK`` register skew and mean insertion, slow (own; sign-off's mean arrival)
+     - 0.596 and 3.228 ns (3.025)
+     - 0.636 and 3.257 ns (3.052)
+     - at most 0.6 and 3.0 ns
+   * - Clock group and standard-cell power, full load (own)
+     - 6.076 and 17.499 mW
+     - 6.071 and 17.512 mW
+     - at most 9.5 mW (clock)
+   * - Power ratios: armed, one pin, BIST (own)
+     - 7.42, 31.63, 13.70%
+     - 7.42, 31.65, 13.71%
+     - at most 15, 40% (armed, one pin)
+   * - Static drop at full load, ``VDD`` and ``VSS`` (own); with the BIST running (own)
+     - 0.26% and 0.24%; 0.089%
+     - 0.26% and 0.24%; 0.089%
+     - 2% at 1.25 times full load; 1.6%
+   * - Registers; standard cells and their area
+     - 7,679; 44,887 cells, 836,282 um2
+     - 7,679; 46,512 cells, 845,543 um2
+     -
+   * - Antenna diodes (own ``area-breakdown``)
+     - 1,176 um2
+     - 1,757 cells, 9,564 um2
+     -
+   * - Routed wire and vias
+     - 2,968,353 um, 359,042
+     - 2,980,587 um, 362,831
+     -
+   * - Scan chains
+     - 1,918 to 1,920 flops
+     - 1,918 to 1,920 flops
+     -
+
+Setup at slow is 0.195 ns less, on a path from pin 0's ``state[1]`` to the enable of its gate of sub-channel 2; it still meets its limit. The ``CLK`` register skew at slow, 0.596 ns in release 1.4, reads 0.636 ns and misses its 0.6 ns again, so it is back in ``signoff/pending`` beside the mean insertion; its cause was not traced. Of the 1,757 diodes, 1,609 are the flow's own beside the pins at hard blocks and 148 come from the router's antenna repair. The kit's metal fill in the northeast keep-out is as in release 1.4.
+
 Release 1.4
 ===========
 

@@ -436,3 +436,11 @@ Runs
      - 0
      - 0
      - 0.836
+   * - S10, release 1.5: the stages by ``make -k -j3 views`` from an empty build folder at commit a4186d4, the closing stage again at commits feb7330 and 4172843, then ``make -k -j3 signoff`` at 4172843, its strict antenna check again at f8f18db (antenna.rst, signoff.rst)
+     - SIGNOFF PASS with the release bars, 30 checks; make status 2 from the strict antenna check's report path, which passed after the fix (commit f8f18db)
+     - +0.113
+     - 0
+     - +0.051
+     - 0
+     - 0
+     - 0.846

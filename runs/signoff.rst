@@ -1,6 +1,45 @@
 Whole sign-off run
 ==================
 
+Run S10, release 1.5
+--------------------
+
+S10 built the stages of commit a4186d4 by ``make -k -j3 views`` from an empty build folder in a fresh clone beside the lock folder; its closing stage then ran again in the same folder at commits feb7330 and 4172843 (runs, Antenna diodes and the ring space, Run S10). A first ``make -k -j3 signoff`` on the database of commit feb7330 (at commit 44d327e) failed sign-off's electrical check on one pin, ``A_BIST_ADDR[0]`` of pin 2's SRAM 1 at 0.6264 ns of slew at slow against 0.5952 ns, in each of the four modes, and was stopped. ``make -k -j3 signoff ANTENNA_THREADS=8`` then ran at commit 4172843, the release, on the database of that commit. Its record run wrote runs/signoff.csv, and its whole run with the release bars (``build/flow/signoff_full``, DRC the longest at 1,484 s) gave::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 1 s
+    PASS  size         2 of 2 items passed, 9 s
+    PASS  structure    7 of 7 items passed, 18 s
+    PASS  bench        16 of 16 items passed, 29 s
+    PASS  placement    3 of 3 items passed, 75 s
+    PASS  coverage     3 of 3 items passed, 108 s
+    PASS  antenna      1 of 1 items passed, 117 s
+    PASS  crossings    13 of 13 items passed, 121 s
+    PASS  equiv        6 of 6 items passed, 127 s
+    PASS  macros       7 of 7 items passed, 142 s
+    PASS  grid         11 of 11 items passed, 142 s
+    PASS  parasitics   3 of 3 items passed, 160 s
+    PASS  electrical   37 of 37 items passed, 166 s
+    PASS  corners      18 of 18 items passed, 170 s
+    PASS  slack        84 of 84 items passed, 176 s
+    PASS  exceptions   3 of 3 items passed, 442 s
+    PASS  clocks       26 of 26 items passed, 443 s
+    PASS  constrained  33 of 33 items passed, 443 s
+    PASS  sdc          39 of 39 items passed, 445 s
+    PASS  gatesim      24 of 24 items passed, 462 s
+    PASS  power        4 of 4 items passed, 494 s
+    PASS  routing      6 of 6 items passed, 501 s
+    PASS  ir           2 of 2 items passed, 584 s
+    PASS  rtl          6 of 6 items passed, 724 s
+    PASS  mutants      2 of 2 items passed, 862 s
+    PASS  lvs          24 of 24 items passed, 1157 s
+    PASS  drc          3 of 3 items passed, 1484 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS barograph: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The mutant run names survivors 95, 103 and 104 (control mutants), as in release 1.4 (runs, SRAM pins in reset, Mutants). Every own check of the make passed except two, and the make ended with status 2: the strict antenna check (``check-antenna``) and its bad-input test ran the deck to its end and could not write its report, since the script gave KLayout a relative report path, which KLayout takes from the layout's folder, and the report parser failed both on the missing report. Commit f8f18db makes the script's paths absolute and changes nothing else; ``make -k check-antenna test-check-antenna-fails ANTENNA_THREADS=14`` in the same folder at that commit then passed both: 0 markers on the final GDS in 43 minutes on 14 threads, and 14 markers on the bad input and none with its diode. The own antenna, diode and top-metal checks are in runs, Antenna diodes and the ring space.
+
 Run S9, release 1.4
 -------------------
 
